@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(INPUTS)/flow/config.mk INPUTS=$(INPUTS) \
 	WORK_HOME=$(BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts global-route route final image check-floorplan early bench function model ci inputs signoff clean
+.PHONY: all synth floorplan place cts global-route route final image check-floorplan early bench function model four-state ci inputs signoff clean
 
 all: place
 
@@ -145,7 +145,10 @@ model:
 	python3 tests/model/test_model.py
 	python3 model/tsu_model.py check
 
-ci: model function place check-floorplan early
+four-state:
+	scripts/four_state.sh
+
+ci: model four-state function place check-floorplan early
 
 clean:
 	rm -rf $(BUILD)
