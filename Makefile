@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(INPUTS)/flow/config.mk INPUTS=$(INPUTS) \
 	WORK_HOME=$(BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts global-route route final image check-floorplan early bench function model four-state ci inputs signoff clean
+.PHONY: all synth floorplan place cts global-route route final image check-floorplan early bench function model four-state scan-shift ci inputs signoff clean
 
 all: place
 
@@ -147,6 +147,11 @@ model:
 
 four-state:
 	scripts/four_state.sh
+
+# Scan shift through every chain, and once through a netlist with two broken links
+scan-shift: global-route
+	scripts/scan_shift.sh $(RESULTS)/5_1_grt.odb $(RESULTS)/scan_chains.txt
+	scripts/scan_shift.sh --broken $(RESULTS)/5_1_grt.odb $(RESULTS)/scan_chains.txt
 
 ci: model four-state function place check-floorplan early
 

@@ -569,8 +569,8 @@ Scan and clock gating
 
 All flops are on scan chains except the two asynchronous stages of each reset synchronizer, which ``scan_mode``
 bypasses.
-Chains 0 to 7 hold the ``core_clk`` flops and are balanced within 10% of each other (about 600 flops each).
-Chain 8 holds every ``ring_clk`` flop (about 100) and is not balanced with the others.
+Chains 0 to 7 hold the ``core_clk`` flops and are balanced within 10% of each other (1,251 or 1,252 flops each in run 2).
+Chain 8 holds every ``ring_clk`` flop (82) and is not balanced with the others.
 No chain ends on the first stage of a synchronizer.
 Scan ports are ``scan_in[8:0]`` and ``scan_out[8:0]`` on the south edge, and shift runs at 100 MHz.
 
@@ -768,7 +768,7 @@ Clock plan
 One tree reaches the flops, the clock gates and the eight SRAM clock pins, balanced together.
 The SRAM clock pins are at the top of the macros near the north edge, which makes them the farthest sinks.
 Skew is held within 80 ps over all ``core_clk`` sinks, SRAMs included, and a project script measures it.
-``ring_clk`` has a small separate tree for about 100 flops.
+``ring_clk`` has a small separate tree for its 82 flops.
 
 
 Size
