@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(INPUTS)/flow/config.mk INPUTS=$(INPUTS) \
 	WORK_HOME=$(BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts global-route route final image check-floorplan early bench function model four-state scan-shift ci inputs signoff clean
+.PHONY: all synth floorplan place cts global-route route final image check-floorplan early bench function model four-state scan-shift skew slvt-share layout-check bad-inputs own-checks ci inputs signoff clean
 
 all: place
 
@@ -111,7 +111,7 @@ route: inputs
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
-$(BUILD)/final.odb $(BUILD)/final.gds: $(RESULTS)/6_final.gds
+$(BUILD)/final.odb $(BUILD)/final.gds: $(RESULTS)/6_final.gds $(BUILD)/synth.v
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 
@@ -153,11 +153,47 @@ scan-shift: global-route
 	scripts/scan_shift.sh $(RESULTS)/5_1_grt.odb $(RESULTS)/scan_chains.txt
 	scripts/scan_shift.sh --broken $(RESULTS)/5_1_grt.odb $(RESULTS)/scan_chains.txt
 
+# Own checks on the final layout
+skew: final
+	scripts/clock_skew.sh $(BUILD)/final.odb $(RESULTS)/6_final.spef
+
+slvt-share: final
+	SLVT_DB=$(BUILD)/final.odb openroad -exit -no_splash -threads $(NUM_CORES) scripts/slvt_share.tcl
+
+layout-check: final
+	PLACED_DB=$(BUILD)/final.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb FLOW_CONFIG=flow/config.mk \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# Each own check once on a bad database, where it must fail
+bad-inputs: final
+	SKEW_BASE_DB=$(RESULTS)/4_cts.odb SKEW_BAD_DB=$(BUILD)/skew_late_sram.odb \
+	  openroad -exit -no_splash tests/cases/skew_late_sram.tcl
+	! scripts/clock_skew.sh $(BUILD)/skew_late_sram.odb
+	SLVT_BASE_DB=$(BUILD)/final.odb SLVT_BAD_DB=$(BUILD)/slvt_swapped.odb \
+	  openroad -exit -no_splash tests/cases/slvt_swap.tcl
+	! SLVT_DB=$(BUILD)/slvt_swapped.odb openroad -exit -no_splash scripts/slvt_share.tcl
+	scripts/scan_shift.sh --broken $(BUILD)/final.odb $(RESULTS)/scan_chains.txt
+
+OWN := $(BUILD)/own
+own-checks: final
+	@mkdir -p $(OWN)
+	@status=0; \
+	for check in four-state skew slvt-share layout-check bad-inputs; do \
+	  $(MAKE) --no-print-directory $$check > $(OWN)/$$check.log 2>&1 \
+	    && echo "PASS $$check" || { echo "FAIL $$check (see $(OWN)/$$check.log)"; status=1; }; \
+	done; \
+	scripts/scan_shift.sh $(BUILD)/final.odb $(RESULTS)/scan_chains.txt > $(OWN)/scan-shift.log 2>&1 \
+	  && echo "PASS scan-shift" || { echo "FAIL scan-shift (see $(OWN)/scan-shift.log)"; status=1; }; \
+	exit $$status
+
 ci: model four-state function place check-floorplan early
 
 clean:
 	rm -rf $(BUILD)
 
-# Whole sign-off on the routed block (hours)
+# Whole sign-off on the routed block (hours), then the own checks, whatever the verdict
 signoff: final
-	signoff run signoff/tsu.toml -j $(NUM_CORES)
+	@status=0; \
+	signoff run signoff/tsu.toml -j $(NUM_CORES) $(RECORD) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
