@@ -681,7 +681,28 @@ Outline
 The outline derived below (about 181 by 121 um) was the plan before synthesis.
 The first synthesis at full size fixed it at a die of 204.444 by 136.08 um and a core of 201.204 by 133.92 um
 (run 2 in ``runs/``), with 52.9% utilization at placement.
-The outline is frozen at RTL freeze, which has not been declared yet.
+This outline is frozen with the RTL (see RTL freeze below).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 119445e, the RTL of runs 2 to 4, and with it the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - x (um)
+     - y (um)
+   * - die
+     - 204.444
+     - 136.08
+   * - core
+     - 201.204
+     - 133.92
+
+From here on an RTL change needs a reason from a report, a review or a failing test, and the outline stays as it is.
+``signoff/tsu.toml`` holds the die size as goals, so every sign-off run checks it.
 
 Core area
 ---------

@@ -54,6 +54,18 @@ scheme = "qualified"
 from = ["config_node.ring_node.config_*", "config_node.status_handshake.core_snapshot"]
 reason = "job fields and status snapshot, held while the request is up and captured on the synchronized request"
 
+# Outline frozen at RTL freeze
+
+[[goal]]
+figure = "die_width_um"
+min = 204.443
+max = 204.445
+
+[[goal]]
+figure = "die_height_um"
+min = 136.079
+max = 136.081
+
 # Power
 
 [power]

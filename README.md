@@ -40,6 +40,12 @@ have not been made yet. Every open item stands in `signoff/pending`.
 Slacks above come from the flow's own OpenSTA reports with estimated parasitics.
 The SRAM timing rests on fakeram's typical-only view with a 10% derate, so every SRAM path figure is an estimate.
 
+## RTL freeze
+
+The RTL is frozen at commit 119445e, with a die of 204.444 x 136.08 um and a core of 201.204 x 133.92 um.
+An RTL change from here on needs a reason from a report, a review or a failing test.
+The die size is a goal in `signoff/tsu.toml`, so every sign-off run checks it.
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst`), the reference model
