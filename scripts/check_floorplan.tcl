@@ -318,6 +318,40 @@ foreach inst [$block getInsts] {
 check "scan flops" [expr {$unscanned == 0 && [dict size $scan_flops] > 0}] \
   "[dict size $scan_flops] SDFH flops, $unscanned DFFHQN flops left unscanned"
 
+# Next link of a chain: the scan flops whose SI the net reaches, directly or
+# through the buffers and inverters that repair put on the link, and whether
+# it reaches the chain's scan_out
+proc scan_link {net scan_out} {
+  global scan_flops
+  set reached 0
+  set successors {}
+  set nets [list $net]
+  set seen {}
+  for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+    set next_nets {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $scan_out} {
+          set reached 1
+        }
+      }
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        if {[[$pin getMTerm] getName] eq "SI" && [dict exists $scan_flops $inst]} {
+          lappend successors $inst
+        } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          lappend next_nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return [list $reached $successors]
+}
+
 set lengths {}
 set chain_errors {}
 set visited {}
@@ -326,22 +360,12 @@ for {set chain 0} {$chain < 9} {incr chain} {
   set net [$scan_in getNet]
   set flops {}
   while {$net ne "NULL"} {
-    set reached 0
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$chain\]"} {
-        set reached 1
-      }
-    }
+    lassign [scan_link $net "scan_out\[$chain\]"] reached successors
     if {$reached} break
-    set next ""
-    foreach pin [$net getITerms] {
-      if {[[$pin getMTerm] getName] eq "SI" && [dict exists $scan_flops [$pin getInst]]} {
-        if {$next ne ""} {
-          lappend chain_errors "chain $chain forks at [$net getName]"
-        }
-        set next [$pin getInst]
-      }
+    if {[llength $successors] > 1} {
+      lappend chain_errors "chain $chain forks at [$net getName]"
     }
+    set next [lindex $successors 0]
     if {$next eq "" || [dict exists $visited $next]} {
       lappend chain_errors "chain $chain is broken after [llength $flops] flops"
       set flops {}
