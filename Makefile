@@ -173,6 +173,8 @@ bad-inputs: final
 	  openroad -exit -no_splash tests/cases/slvt_swap.tcl
 	! SLVT_DB=$(BUILD)/slvt_swapped.odb openroad -exit -no_splash scripts/slvt_share.tcl
 	scripts/scan_shift.sh --broken $(BUILD)/final.odb $(RESULTS)/scan_chains.txt
+	! PLACED_DB=$(RESULTS)/5_1_grt.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb FLOW_CONFIG=flow/config.mk \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 OWN := $(BUILD)/own
 own-checks: final

@@ -64,12 +64,26 @@ The test command is
 
     make ci
 
-It runs the model's self-tests and case check, `signoff run signoff/tsu.toml --only lock,design,bench,mutants,coverage`,
-the flow through global placement, the floorplan and scan check (`scripts/check_floorplan.tcl`) and
-`signoff run --early` on the placed database.
+It runs the model's self-tests and case check, the four-state reset check (`scripts/four_state.sh`),
+`signoff run signoff/tsu.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, the
+floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the placed database.
 CI calls it through `.ci/run`.
-Other targets: `make place`, `make cts`, `make route`, `make final`, `make signoff` (the whole run, hours),
-`make bench`, and the unit benches in `tests/unit/` (`run.sh`, `run_config.sh`, `run_smoke.sh`).
+
+`make signoff` rebuilds the block to GDS (hours), runs `signoff run signoff/tsu.toml` and then the own checks below
+on the final database, and fails if any of them fails.
+`make own-checks` runs the own checks alone, with logs in `build/tsu/own/`.
+
+| own check | command | what it judges | bad input that must fail it |
+|---|---|---|---|
+| four-state reset | `make four-state` | no control output is unknown after reset, in Icarus from an unknown start | two RTL copies with one reset line removed |
+| scan shift | `scripts/scan_shift.sh DB CHAINS` | each of the nine chains shifts a pattern with the stitcher's length and polarity (Verilator on the netlist written from the database) | `--broken` cuts links in chains 3 and 6 |
+| clock skew | `make skew` | skew over every core_clk flop and SRAM clock pin, at most 80 ps at SS and at FF, and the insertion delay | `tests/cases/skew_late_sram.tcl` (six buffers ahead of one SRAM) |
+| SLVT share | `make slvt-share` | at most 35% of standard cells are SLVT | `tests/cases/slvt_swap.tcl` (every second RVT cell swapped) |
+| layout | `make layout-check` | utilization, outline, SRAM row, pin sides, pass-through pins, scan chains and balance, routing layers, supply connections | the global-routed database, whose repair buffers are not yet on the supply nets |
+
+`make bad-inputs` runs the bad cases of the skew, SLVT, scan and layout checks.
+Other targets: `make place`, `make cts`, `make route`, `make final`, `make bench`, and the unit benches in
+`tests/unit/` (`run.sh`, `run_config.sh`, `run_smoke.sh`).
 
 ## Tools
 
