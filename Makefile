@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(INPUTS)/flow/config.mk INPUTS=$(INPUTS) \
 	WORK_HOME=$(BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts global-route route final image check-floorplan early bench function model four-state scan-shift skew slvt-share layout-check bad-inputs own-checks ci inputs signoff clean
+.PHONY: all synth floorplan place cts global-route route final image routed-image check-floorplan early bench function model four-state scan-shift skew slvt-share layout-check bad-inputs own-checks ci inputs signoff clean
 
 all: place
 
@@ -125,6 +125,14 @@ $(BUILD)/placed.png: $(BUILD)/placed.odb
 
 image: place
 	$(MAKE) --no-print-directory $(BUILD)/placed.png
+
+# Picture of the routed design
+$(BUILD)/routed.png: $(BUILD)/final.odb
+	LAYOUT_DB=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/layout_image.tcl
+
+routed-image: final
+	$(MAKE) --no-print-directory $(BUILD)/routed.png
 
 # Checks
 check-floorplan: place
