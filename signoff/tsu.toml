@@ -10,6 +10,19 @@ gds = "build/tsu/final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# Unused port bits
+
+[[allow]]
+what = "unread_input"
+names = ["fac_data[224]", "fac_data[225]", "fac_data[226]", "fac_data[227]", "fac_data[228]",
+         "fac_data[229]", "fac_data[230]", "fac_data[231]", "fac_data[232]", "fac_data[233]",
+         "fac_data[234]", "fac_data[235]", "fac_data[236]", "fac_data[237]", "fac_data[238]",
+         "fac_data[239]", "fac_data[240]", "fac_data[241]", "fac_data[242]", "fac_data[243]",
+         "fac_data[244]", "fac_data[245]", "fac_data[246]", "fac_data[247]", "fac_data[248]",
+         "fac_data[249]", "fac_data[250]", "fac_data[251]", "fac_data[252]", "fac_data[253]",
+         "fac_data[254]", "fac_data[255]"]
+reason = "bits 255:224 of a factor beat carry no slot and are ignored by definition"
+
 # Modes
 
 [[mode]]
@@ -65,6 +78,13 @@ max = 204.445
 figure = "die_height_um"
 min = 136.079
 max = 136.081
+
+[[crossing]]
+scheme = "other"
+from = ["config_node.ring_node.ring_out_data[30]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out[8] is the last ring_clk flop of chain 8 and carries no data in func, where scan_en is held low"
 
 # Power
 

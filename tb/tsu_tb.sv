@@ -100,7 +100,7 @@ module tsu_tb;
   tsu_tb_stream_source #(.NAME("vin"), .WIDTH(64), .DEPTH(1024)) vin (
     .clk(core_clk), .ready(vin_ready), .valid(vin_valid), .data(vin_data));
   tsu_tb_vector_sink #(.DEPTH(1024)) vout (
-    .clk(core_clk), .valid(vout_valid), .data(vout_data), .ready(vout_ready));
+    .clk(core_clk), .judging(core_window.known), .valid(vout_valid), .data(vout_data), .ready(vout_ready));
 
   tsu_tb_ring_master ring (
     .clk(ring_clk), .node_reset(ring_window.acting),

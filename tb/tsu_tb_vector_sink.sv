@@ -4,6 +4,7 @@ module tsu_tb_vector_sink #(
   parameter int DEPTH = 1024
 ) (
   input  logic        clk,
+  input  logic        judging,
   input  logic        valid,
   input  logic [63:0] data,
   output logic        ready
@@ -39,7 +40,7 @@ module tsu_tb_vector_sink #(
   logic [31:0] random_state = 32'h2;
 
   initial
-    ready = 1'b1;
+    ready = 1'b0;
 
   task automatic load(string file_name, int unsigned count, string name);
     int lines;
@@ -83,6 +84,19 @@ module tsu_tb_vector_sink #(
     edges++;
 
   always @(negedge clk) begin
+    // Nothing is taken or judged until a core reset has acted, since the
+    // outputs are undefined from power-up until then.
+    if (!judging) begin
+      ready = 1'b0;
+      take = 1'b0;
+      pending = 1'b0;
+      last_valid = 1'b0;
+    end else begin
+      sample();
+    end
+  end
+
+  task automatic sample();
     // word taken at the edge just passed
     if (take) begin
       if (received < DEPTH)
@@ -134,6 +148,6 @@ module tsu_tb_vector_sink #(
         fail($sformatf("vout %s word %0d (rows %0d, %0d): expected %h, seen %h", case_name, received,
                        2 * received, 2 * received + 1, expected[received], data));
     end
-  end
+  endtask
 
 endmodule
