@@ -3,7 +3,7 @@ Runs
 ====
 
 Every run below is the flow of ``flow/config.mk`` at 1.0 ns with scan flops, clock gates, 5% derates and 30 ps setup
-uncertainty in, on 4 threads.
+uncertainty in, on 4 threads unless the record says otherwise.
 Slacks are OpenSTA's at the slow corner (setup) and the fast corner (hold) as the flow reports them, with estimated
 parasitics, so they are estimates until extraction.
 Cells count standard cells with taps, without the eight SRAMs.
@@ -71,3 +71,33 @@ Cells count standard cells with taps, without the eight SRAMs.
      - not run
      - 26,945
      - 65,086
+   * - 3 (`record <003-route-and-signoff.rst>`__)
+     - 119445e
+     - detailed route and GDS, flow report with OpenRCX
+     - -29.4
+     - -364.1
+     - +1.4
+     - 0
+     - 2 router markers, sign-off routing and DRC clean
+     - 26,945
+     - 67,789
+   * - 3
+     - 119445e
+     - whole sign-off run (extracted, func SS setup, shift SS removal)
+     - -29.4
+     - see record
+     - -100.6 (removal, shift)
+     - 0
+     - clean
+     - 26,945
+     - 67,789
+   * - 4 (`record <004-clock-balance.rst>`__)
+     - 119445e
+     - global route, after repair, with the clock balance
+     - +2.78
+     - 0
+     - +4.31
+     - 0
+     - not run
+     - 26,945
+     - 68,099

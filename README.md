@@ -8,37 +8,42 @@ It also carries the stream fetcher's 512-bit bus and its credit return across th
 is configured over the chip's 40-bit configuration ring.
 The block is hardened flat in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Placed block, run 2](doc/images/placement.png)
+![Routed block, run 3](doc/images/routed.png)
 
-The picture is the placed design of run 2 (`runs/002-placement-and-tree.rst`), drawn by `flow/layout_image.tcl`: the
-SRAM row along the north edge with each bank's pair around its channel, the pass-through columns at the south-west and
-south-east corners, and the logic below.
+The picture is the final database of run 3 (`runs/003-route-and-signoff.rst`), drawn by `flow/layout_image.tcl`: the
+SRAM row along the north edge with each bank's pair around its channel, the logic below it, and the pass-through band
+with its wires on M4 and M6 along the south edge.
 
-**The block is not signed off.** The flow has reached global routing (no overflow); detailed routing, extraction and the whole `signoff` run
-have not been made yet. Every open item stands in `signoff/pending`.
+**The block is not signed off.** Run 3 took the full-size design through detailed routing and GDS, and `make signoff`
+ran end to end on it. The sign-off run ends OPEN, with setup at SS 29.4 ps short, the reset synchronizers' removal
+in shift 100.6 ps short, port-register spread, clock slew and data slew over their limits, and the project's own
+skew script at 176.3 ps against 80. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | −38.4 ps WNS after global placement by report_checks (31 endpoints, one adder stage), +9.7 ps after the clock tree, −0.04 ps after global-route repair (flow estimates, no extraction) | run 2, 119445e |
-| hold at FF | met, 8 ps uncertainty | +8.2 ps after the clock tree (flow estimate) | run 2, 119445e |
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup −29.4 ps at SS in func (35 of 20,963 endpoints, gather operand select), extracted, by `signoff` | run 3, ca2445f |
+| hold at FF | met, 8 ps uncertainty | func met; shift −1.1 ps (one endpoint); reset synchronizer removal in shift −100.6 ps at SS | run 3, ca2445f |
 | sustained throughput | at least 0.75 rows per cycle on the workload | 0.985 (FIGURE rows_per_cycle, 8,315 cycles) | bench `+test=workload`, 73fccda |
 | one row per cycle on distinct banks | 1.0 | 1.000 beats per cycle over the middle half of the sweep | bench `+test=conflicts`, 73fccda |
 | operand arrival | at most six cycles after the beat | five cycles by construction (pipeline table in the specification) | not measured separately |
-| starting utilization | 53% | 52.9% at placement | run 2, 119445e |
-| outline | 3:2, wider than tall | die 204.444 x 136.08 um, core 201.204 x 133.92 um | run 2, 119445e |
-| size | about 50,000 cells (estimate), ROWS_IN_FLIGHT 4 | 57,406 at synthesis, 59,016 placed, 65,086 after the tree; planned size corrected to about 65,000 | run 2, 119445e |
-| SLVT share | at most 35% of cells | 12.1% at synthesis, 4.9% at placement (flow report; own script not written) | run 2, 119445e |
-| routing layers | signals M1 to M7, M8 and M9 for power | set in `flow/config.mk`; global route with no overflow on M2 to M7 | run 2, 119445e |
-| static IR drop | within 2% per rail, SRAMs at 2.0 mW | not measured | open |
-| clock skew | within 80 ps on core_clk | not measured | open |
+| starting utilization | 53% | 52.8% at the floorplan (`make layout-check`); 56.7% in the final flow report | run 3, ca2445f |
+| outline | 3:2, wider than tall | die 204.444 x 136.08 um, core 201.204 x 133.92 um, frozen | run 3, ca2445f |
+| size | about 65,000 placed cells (corrected from 50,000), ROWS_IN_FLIGHT 4 | 57,398 at synthesis (`signoff` size), 65,725 standard cells in the final database, taps and fill left out | run 3, ca2445f |
+| SLVT share | at most 35% of cells | 4.95% (`make slvt-share`) | run 3, ca2445f |
+| routing layers | signals M1 to M7, M8 and M9 for power | `signoff` routing passed with signals on M7 and below | run 3, ca2445f |
+| static IR drop | within 2% per rail, SRAMs at 2.0 mW | 0.66% (4.65 mV), each rail fed over its 19 M9 pin shapes | run 3, ca2445f |
+| power | no target | 67.3 mW on the workload, extracted | run 3, ca2445f |
+| clock skew | within 80 ps on core_clk, SRAMs included | 176.3 ps at SS, 155.6 ps at FF (`make skew`, extracted); 64.5 / 46.3 ps at global route with the balance of run 4 | runs 3 and 4, ca2445f |
 | pass-through | exactly two stages each way | checked by every bench run (`tsu_tb_pass_through_check`) | 73fccda |
-| coverage | 90% of lines and branches | 99.7% lines, 96.3% branches | signoff coverage, c56f112 |
+| scan | 9 chains, 0 to 7 within 10% | 1,251 to 1,252 flops on chains 0 to 7, 82 on chain 8, all nine shift (`scripts/scan_shift.sh`) | run 3, ca2445f |
+| coverage | 90% of lines and branches | 99.7% lines, 96.3% branches, in CI | signoff coverage, c56f112 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 caught or equivalent, 19 of 20 in control | signoff mutants, 73fccda |
 
-Slacks above come from the flow's own OpenSTA reports with estimated parasitics.
-The SRAM timing rests on fakeram's typical-only view with a 10% derate, so every SRAM path figure is an estimate.
+Figures of run 3 are from `signoff run signoff/tsu.toml` on the routed database (extracted parasitics) unless a
+project script is named.
+The SRAM timing and power rest on fakeram's typical-only view, so every SRAM path figure is an estimate.
 
 ## RTL freeze
 
@@ -49,14 +54,34 @@ The die size is a goal in `signoff/tsu.toml`, so every sign-off run checks it.
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst`), the reference model
-and its cases, the full-size RTL, the self-checking bench (ten runs, all passing), coverage and mutants, the
-constraints for `func` and `shift`, and the flow through placement, clock tree and global route, with the floorplan check and the early sign-off
-passing.
+and its cases, the full-size RTL (frozen), the self-checking bench (ten runs, passing on the RTL and on both netlists
+from random and all-ones starts), coverage in CI, mutants, the constraints for `func` and `shift`, and the flow to
+GDS. In run 3's sign-off run, equivalence, the RTL match, placement, macros, grid, routing, DRC, LVS, power, IR drop,
+corners, parasitics, constraints and exceptions pass. The own checks for four-state reset, scan shift, SLVT share and
+layout pass, and each was seen to fail on its bad input.
 
-Open: the last 38 ps after placement in the final tree adder's normalize-and-round stage (`compute.add_total`), the pass-through flops of stage 2, which spread toward the centre instead of the south-east column (a placement region made the global placer diverge), detailed routing, GDS and the whole sign-off run (`make signoff`), the project's own scripts for skew, scan shift,
-four-state simulation and SLVT share, the hold-buffer count after the tree (4,882), a buffer tree for `scan_en` (10,272 pins, unbuffered at run 2's global route; `flow/resize_pre.tcl` now lifts its case analysis for the resize stage, which gave 506 buffers and no slew or capacitance misses on run 2's placed database, but has not been run through the flow end to end), and RTL freeze.
+Open, each with its figure in `signoff/pending`:
+
+- setup at SS, 29.4 ps short on 35 endpoints from the gather window's head pointer into its retire operand select;
+- removal of the reset synchronizers' asynchronous flops in shift (−100.6 ps at SS), where `core_rst_n` arrives with
+  no delay against a clock that is 360 ps late, and one shift hold endpoint at −1.1 ps;
+- clock skew of 176.3 ps over the core_clk flops and SRAMs (own script), and from the same tree a port-register spread
+  of 53.1 ps against 50 and 85 ps of clock slew on six pass-through credit flops.
+  `flow/clock_balance.tcl` (run 4) brings the skew to 64.5 ps at global route, but the routed block of run 3 does
+  not have it;
+- 31 data pins over the 0.32 ns slew limit at SS, and five scan ports without a port buffer;
+- the pass-through flops of stage 2, which spread toward the centre instead of the south-east column (a placement
+  region made the global placer diverge);
+- 5,542 hold buffers after the balanced tree of run 4 (4,882 in run 3), most of them for the SRAMs' hold at their
+  inputs.
+
 The one surviving mutant (a clock-gate enable in `tsu_window_entry` that only reloads flops with the values they
 hold) has no test, because it changes no port.
+The four-state check runs in Icarus, which takes the else branch of an `if` on an unknown value, so a flop whose
+reset branch is its only clear can come out known by accident; the scenario with the reset synchronizers forced to
+00 covers the one case seen (a ready without reset), and any other such `if` could hide an unknown in the same way.
+It checks only the idle state after reset, and four one-bit data registers qualified by a reset valid stay unknown
+there.
 
 ## Tests
 
