@@ -19,6 +19,10 @@ The flow's own stage metrics printed a different figure for the same stage, whic
    detailedplace__timing__setup__ws 73.8763
    detailedplace__timing__hold__ws -6.83851
 
+.. image:: ../doc/images/placement.png
+
+The picture is the placed design, drawn by ``flow/layout_image.tcl``.
+
 The outline is 204.444 by 136.08 um (core 201.204 by 133.92 um, 3:2), and the utilization at placement is 52.9%
 (standard cells, taps and SRAMs over the core).
 Synthesis gives 57,406 cells (13,321 um2, 22% of it in flops) and 58,127 at ROWS_IN_FLIGHT = 8 in a plain Yosys run,
