@@ -789,6 +789,10 @@ Clock plan
 One tree reaches the flops, the clock gates and the eight SRAM clock pins, balanced together.
 The SRAM clock pins are at the top of the macros near the north edge, which makes them the farthest sinks.
 Skew is held within 80 ps over all ``core_clk`` sinks, SRAMs included, and a project script measures it.
+The tree builder alone left 176 ps of skew at SS on the routed block of run 3, so a balance step follows it in the
+flow.
+Each SRAM clock pin gets a buffer of its own, and every clock gate whose branch arrives early gets delay buffers
+ahead of its clock pin, up to the 98th percentile of the flop arrivals.
 ``ring_clk`` has a small separate tree for its 82 flops.
 
 

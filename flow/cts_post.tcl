@@ -7,6 +7,8 @@ set ::clock_tree_built 1
 source $::env(TSU_SDC)
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 repair_timing_helper
 
 detailed_placement

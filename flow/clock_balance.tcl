@@ -1,0 +1,233 @@
+# Clock balance after the tree
+#
+# The tree builder puts the clock gates and the SRAMs on one macro tree and
+# balances it against the registers coarsely: in run 3 the gated branches
+# reached their flops up to 140 ps apart at SS, and four SRAMs hung on delay
+# chains that clocked them 145 ps after the flops' mean. Here every branch root
+# (a clock gate's clock pin, or an SRAM clock pin) is moved up its chain when
+# it is late, or given delay buffers when it is early, so that the mean
+# arrival of its sinks comes within a few ps of the median flop arrival.
+# Arrivals are the slow corner's, with placement parasitics.
+
+set balance_tolerance 8.0
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_block [ord::get_db_block]
+
+proc balance_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+proc balance_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc balance_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc balance_arrival {name} {
+  set value [get_property [get_pins $name] arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) >= 1e6} {
+    return ""
+  }
+  return $value
+}
+
+proc balance_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Branch root of a clock pin on core_clk: the clock gate above it, or NULL
+# for an ungated pin. Returns {root_iterm kind}, or {} off core_clk.
+proc balance_root {iterm} {
+  set net [$iterm getNet]
+  set root NULL
+  set kind ungated
+  for {set hops 0} {$hops < 60} {incr hops} {
+    set inst [balance_driver $net]
+    if {$inst eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "core_clk"} {
+          return [list $root $kind]
+        }
+      }
+      return {}
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      if {$root ne "NULL"} {
+        return {}
+      }
+      set root [$inst findITerm CLK]
+      set kind gate
+      set net [$root getNet]
+      continue
+    }
+    set input [balance_input $inst]
+    if {$input eq "NULL"} {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return {}
+}
+
+# SRAM clock buffers
+# Four SRAMs shared one leaf net in run 3 and saw 470 ps of clock slew at SS,
+# so each SRAM clock pin gets its own buffer at the pin.
+set balance_count 0
+proc balance_insert {pin_name cell} {
+  global balance_count
+  set pin [get_pins $pin_name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  incr balance_count
+  insert_buffer -buffer_cell $cell -load_pins $pin \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
+  return [[[$iterm getNet] getFirstOutput] getInst]
+}
+
+set balance_srams [dict create]
+foreach inst [$balance_block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set buffer [balance_insert [$inst getName]/clk BUFx12_ASAP7_75t_L]
+    dict set balance_srams [$inst getName]/clk [$buffer findITerm A]
+  }
+}
+estimate_parasitics -placement
+
+# Clock sinks by branch
+set balance_flops {}
+set balance_groups [dict create]
+foreach inst [$balance_block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram_256x64"} {
+    set clock [$inst findITerm clk]
+  } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+    set clock [$inst findITerm CLK]
+  } else {
+    continue
+  }
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set root [balance_root $clock]
+  if {$root eq {}} {
+    continue
+  }
+  set arrival [balance_arrival [balance_pin_name $clock]]
+  if {$arrival eq ""} {
+    continue
+  }
+  if {$master eq "fakeram_256x64"} {
+    set key [balance_pin_name $clock]
+    dict set balance_groups $key [list [dict get $balance_srams $key] [list $arrival]]
+    continue
+  }
+  lappend balance_flops $arrival
+  lassign $root root_iterm kind
+  if {$kind eq "gate"} {
+    set key [balance_pin_name $root_iterm]
+    if {[dict exists $balance_groups $key]} {
+      lassign [dict get $balance_groups $key] root_iterm arrivals
+      lappend arrivals $arrival
+    } else {
+      set arrivals [list $arrival]
+    }
+    dict set balance_groups $key [list $root_iterm $arrivals]
+  }
+}
+set sorted [lsort -real $balance_flops]
+set balance_target [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]]
+puts [format "clock balance: %d flops from %.1f to %.1f ps, target %.1f ps (98th percentile), %d branch roots" \
+  [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $balance_target [dict size $balance_groups]]
+
+# Late SRAMs move up their chain, early roots get delay buffers
+# Only the SRAMs move, since each takes one load to a net higher in the tree.
+set buffer_plan {}
+set moved 0
+dict for {key entry} $balance_groups {
+  lassign $entry root_iterm arrivals
+  set root_arrival [balance_arrival [balance_pin_name $root_iterm]]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set wanted [expr {$root_arrival - ($mean - $balance_target)}]
+  if {$mean > $balance_target + $balance_tolerance && [dict exists $balance_srams $key]} {
+    set best [$root_iterm getNet]
+    set best_error [expr {$mean - $balance_target}]
+    set net $best
+    for {set hops 0} {$hops < 20} {incr hops} {
+      set inst [balance_driver $net]
+      if {$inst eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+        break
+      }
+      set input [balance_input $inst]
+      set net [$input getNet]
+      set upper [balance_driver $net]
+      if {$upper eq "NULL"} {
+        break
+      }
+      set upper_arrival [balance_arrival [balance_pin_name [balance_output $upper]]]
+      if {$upper_arrival eq ""} {
+        break
+      }
+      set error [expr {abs($upper_arrival - $wanted)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne [$root_iterm getNet]} {
+      $root_iterm disconnect
+      $root_iterm connect $best
+      incr moved
+      puts [format "  %s %+.1f ps late, moved to %s" $key [expr {$mean - $balance_target}] [$best getName]]
+    }
+  } elseif {$mean < $balance_target - $balance_tolerance} {
+    lappend buffer_plan $key [expr {$balance_target - $mean}]
+  }
+}
+
+# Delay per buffer, from one buffer inserted on the earliest root
+set inserted 0
+estimate_parasitics -placement
+if {[llength $buffer_plan]} {
+  set plan [lsort -real -decreasing -stride 2 -index 1 $buffer_plan]
+  lassign $plan first_key first_deficit
+  set before [balance_arrival $first_key]
+  balance_insert $first_key $balance_buffer
+  incr inserted
+  estimate_parasitics -placement
+  set step [expr {[balance_arrival $first_key] - $before}]
+  puts [format "clock balance: %s adds %.1f ps" $balance_buffer $step]
+  if {$step < 2.0} {
+    set step 2.0
+  }
+  foreach {key deficit} $plan {
+    set count [expr {int(round($deficit / $step))}]
+    if {$key eq $first_key} {
+      incr count -1
+    }
+    for {set index 0} {$index < $count && $index < 12} {incr index} {
+      balance_insert $key $balance_buffer
+      incr inserted
+    }
+    puts [format "  %s %.1f ps early, %d buffers" $key $deficit [expr {$count > 12 ? 12 : $count}]]
+  }
+}
+estimate_parasitics -placement
+puts "clock balance: $moved SRAM clock pins moved up, $inserted buffers inserted"

@@ -18,6 +18,8 @@ with its wires on M4 and M6 along the south edge.
 ran end to end on it. The sign-off run ends OPEN, with setup at SS 29.4 ps short, the reset synchronizers' removal
 in shift 100.6 ps short, port-register spread, clock slew and data slew over their limits, and the project's own
 skew script at 176.3 ps against 80. Every miss stands in `signoff/pending` with its figure.
+The flow of the current commit adds the clock balance of run 4 (`runs/004-clock-balance.rst`) and moves the `ring_clk`
+pin, so `make signoff` from a clean checkout now rebuilds a block that has not been routed or measured yet.
 
 ## Targets and measured results
 
