@@ -69,9 +69,9 @@ set centre [expr {0.012 + round(($die_width / 2 - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name core_clk -layer M5 -location [list $centre 0] \
   -pin_size {0.024 0.084} -force_to_die_boundary
 
-# Ring clock 2.4 um west of it
+# Ring clock 2.4 um west of it, resets east of it
 # Left to the pin placer, ring_clk landed on the next M5 track and broke the
-# M5 spacing rule against core_clk (run 3).
+# spacing of the clock nets' double-spacing rule against core_clk (run 3).
 place_pin -pin_name ring_clk -layer M5 -location [list [expr {$centre - 2.4}] 0] \
   -pin_size {0.024 0.084} -force_to_die_boundary
 
@@ -80,7 +80,7 @@ foreach {side patterns from to} {
   top {fac_* row_*} 0.10 0.90
   bottom {scan_*} 0.03 0.18
   bottom {vin_*} 0.20 0.45
-  bottom {core_rst_n ring_rst_n} 0.46 0.54
+  bottom {core_rst_n ring_rst_n} 0.51 0.54
   bottom {vout_*} 0.55 0.80
   bottom {ring_in_* ring_out_*} 0.82 0.97
 } {
