@@ -84,6 +84,8 @@ reset branch is its only clear can come out known by accident; the scenario with
 00 covers the one case seen (a ready without reset), and any other such `if` could hide an unknown in the same way.
 It checks only the idle state after reset, and four one-bit data registers qualified by a reset valid stay unknown
 there.
+The skew script's bad input is built on run 2's tree, which fails already, so it has not yet turned a passing
+database into a failing one; the script's passing branch was seen only on run 4's global-routed database.
 
 ## Tests
 
