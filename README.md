@@ -27,9 +27,9 @@ pin, so `make signoff` from a clean checkout now rebuilds a block that has not b
 |---|---|---|---|
 | clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup −29.4 ps at SS in func (35 of 20,963 endpoints, gather operand select), extracted, by `signoff` | run 3, ca2445f |
 | hold at FF | met, 8 ps uncertainty | func met; shift −1.1 ps (one endpoint); reset synchronizer removal in shift −100.6 ps at SS | run 3, ca2445f |
-| sustained throughput | at least 0.75 rows per cycle on the workload | 0.985 (FIGURE rows_per_cycle, 8,315 cycles) | bench `+test=workload`, 73fccda |
+| sustained throughput | at least 0.75 rows per cycle on the workload | 0.985 (FIGURE rows_per_cycle, 8,315 cycles) | bench `+test=workload` in run 3's sign-off, ca2445f |
 | one row per cycle on distinct banks | 1.0 | 1.000 beats per cycle over the middle half of the sweep | bench `+test=conflicts`, 73fccda |
-| operand arrival | at most six cycles after the beat | five cycles by construction (pipeline table in the specification) | not measured separately |
+| operand arrival | at most six cycles after the beat | five cycles by construction (pipeline table in the specification) | not measured by any run |
 | starting utilization | 53% | 52.8% at the floorplan (`make layout-check`); 56.7% in the final flow report | run 3, ca2445f |
 | outline | 3:2, wider than tall | die 204.444 x 136.08 um, core 201.204 x 133.92 um, frozen | run 3, ca2445f |
 | size | about 65,000 placed cells (corrected from 50,000), ROWS_IN_FLIGHT 4 | 57,398 at synthesis (`signoff` size), 65,725 standard cells in the final database, taps and fill left out | run 3, ca2445f |
@@ -37,11 +37,11 @@ pin, so `make signoff` from a clean checkout now rebuilds a block that has not b
 | routing layers | signals M1 to M7, M8 and M9 for power | `signoff` routing passed with signals on M7 and below | run 3, ca2445f |
 | static IR drop | within 2% per rail, SRAMs at 2.0 mW | 0.66% (4.65 mV), each rail fed over its 19 M9 pin shapes | run 3, ca2445f |
 | power | no target | 67.3 mW on the workload, extracted | run 3, ca2445f |
-| clock skew | within 80 ps on core_clk, SRAMs included | 176.3 ps at SS, 155.6 ps at FF (`make skew`, extracted); 64.5 / 46.3 ps at global route with the balance of run 4 | runs 3 and 4, ca2445f |
-| pass-through | exactly two stages each way | checked by every bench run (`tsu_tb_pass_through_check`) | 73fccda |
+| clock skew | within 80 ps on core_clk, SRAMs included | 176.3 ps at SS, 155.6 ps at FF (`make skew`, extracted); 64.5 / 46.3 ps at global route with the balance of run 4 | run 3 at ca2445f; run 4 with the flow of b0137ee |
+| pass-through | exactly two stages each way | checked by every bench run (`tsu_tb_pass_through_check`), passing on the RTL and both netlists | run 3's sign-off, ca2445f |
 | scan | 9 chains, 0 to 7 within 10% | 1,251 to 1,252 flops on chains 0 to 7, 82 on chain 8, all nine shift (`scripts/scan_shift.sh`) | run 3, ca2445f |
-| coverage | 90% of lines and branches | 99.7% lines, 96.3% branches, in CI | signoff coverage, c56f112 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 caught or equivalent, 19 of 20 in control | signoff mutants, 73fccda |
+| coverage | 90% of lines and branches | 99.7% lines (619 of 621), 96.3% branches (236 of 245), also in CI | run 3's sign-off, ca2445f |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 caught (one more proved equivalent), 19 of 20 in control | run 3's sign-off, ca2445f |
 
 Figures of run 3 are from `signoff run signoff/tsu.toml` on the routed database (extracted parasitics) unless a
 project script is named.
