@@ -28,7 +28,7 @@ pin, so `make signoff` from a clean checkout now rebuilds a block that has not b
 | clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup −29.4 ps at SS in func (35 of 20,963 endpoints, gather operand select), extracted, by `signoff` | run 3, ca2445f |
 | hold at FF | met, 8 ps uncertainty | func met; shift −1.1 ps (one endpoint); reset synchronizer removal in shift −100.6 ps at SS | run 3, ca2445f |
 | sustained throughput | at least 0.75 rows per cycle on the workload | 0.985 (FIGURE rows_per_cycle, 8,315 cycles) | bench `+test=workload` in run 3's sign-off, ca2445f |
-| one row per cycle on distinct banks | 1.0 | 1.000 beats per cycle over the middle half of the sweep | bench `+test=conflicts`, 73fccda |
+| one row per cycle on distinct banks | 1.0 | 1.000 beats per cycle over the middle half of the sweep (beats 128 to 384 in 256 cycles) | bench `+test=conflicts` in run 3's sign-off, ca2445f |
 | operand arrival | at most six cycles after the beat | five cycles by construction (pipeline table in the specification) | not measured by any run |
 | starting utilization | 53% | 52.8% at the floorplan (`make layout-check`); 56.7% in the final flow report | run 3, ca2445f |
 | outline | 3:2, wider than tall | die 204.444 x 136.08 um, core 201.204 x 133.92 um, frozen | run 3, ca2445f |
