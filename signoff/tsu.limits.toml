@@ -95,3 +95,10 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_rows_per_cycle"
 min = 0.75
+
+# Outline fixed at RTL freeze: 204.444 x 136.08 um (3:2), from 53% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+min = 27820.0
+max = 27822.0
