@@ -14,6 +14,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # is open, and scan_mode high, so the reset pins drive the logic directly.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
+# The scan protocol holds both reset pins high through every shift (see the
+# specification, Scan and clock gating), so they carry no edge in this mode.
+set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

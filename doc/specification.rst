@@ -258,6 +258,41 @@ A full window only stops the front end from taking new rows.
 The arbiters, the broadcast and the compute pipeline go on, because a hold of the arbiters on a full window could not
 clear.
 
+Entry clock gates
+-----------------
+
+Each entry's registers sit behind three kinds of clock gate, and each gate opens only for an edge at which its
+registers have something new to load.
+A gate opens at a rising edge of ``core_clk`` when its enable is high in the cycle before that edge, and in functional
+mode (``scan_en`` low) it opens exactly in the cycles below and in no others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 33 45
+
+   * - Gate
+     - Registers
+     - Enable high in a cycle in which
+   * - static
+     - slot columns, values, valid bits, banks, addresses and halves, b, rdiag, last
+     - a row enters the entry
+   * - operand (one per slot)
+     - the slot's operand
+     - the entry holds a row, the slot still waits for its word, the slot's bank read register holds that word, and
+       the hold is low
+   * - flag
+     - valid, complete, pending requests, operand present
+     - a row enters the entry, the entry's row retires, the core reset acts, or the entry holds a row that is not yet
+       complete and the hold is low
+
+So a complete row that waits for an older row to retire keeps its flag gate closed, and so does every entry under a
+hold.
+An operand gate opens once for each slot of a row that reads a word, and never for an invalid or out-of-range slot.
+Note that a flag gate that also opened while its complete row waits would only reload the values that its flags
+already hold, so the ports cannot show that fault.
+The window-gate testbench (``tb/tsu_tb_window_gates.sv``, run by ``tb/window_gates.sh``) checks these enables in every
+cycle of every entry.
+
 
 Hold
 ====
@@ -574,6 +609,14 @@ Chain 8 holds every ``ring_clk`` flop (82) and is not balanced with the others.
 No chain ends on the first stage of a synchronizer.
 Scan ports are ``scan_in[8:0]`` and ``scan_out[8:0]`` on the south edge, and shift runs at 100 MHz.
 
+Both reset pins must be held high (deasserted) through every shift, from before the first shift edge until after the
+last.
+In shift every scan flop takes SI, so a reset pin has nothing to do there, and a pin that moved would clear the
+synchronizers' asynchronous flops, which are on no chain.
+The shift mode's constraints hold both pins high by case analysis for this reason, and the scan shift simulation ties
+them high.
+The pins are free again in capture, where ``scan_mode`` hands them to the logic as its synchronous resets.
+
 Each register group is behind an integrated clock gate (``tsu_clock_gate``, an ``ICGx1_ASAP7_75t_L`` whose SE is
 ``scan_en``).
 The gate's enable includes the domain's reset, so that a synchronous reset reaches gated flops.
@@ -598,7 +641,7 @@ Modes and timing corners
    * - shift
      - 10 ns
      - 10 ns
-     - scan_en = 1, scan_mode = 1
+     - scan_en = 1, scan_mode = 1, core_rst_n = 1, ring_rst_n = 1
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at FF, with 30 ps of setup and 8 ps of hold uncertainty and 5%
 OCV.

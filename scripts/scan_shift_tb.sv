@@ -24,7 +24,8 @@ module scan_shift_tb;
     forever #(RING_PERIOD / 2) ring_clk = !ring_clk;
   end
 
-  // Functional inputs are quiet and both resets are released
+  // Functional inputs are quiet, and both resets are held high as the scan
+  // protocol requires through every shift
   tsu dut (
     .core_clk       (core_clk),
     .core_rst_n     (1'b1),
