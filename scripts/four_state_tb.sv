@@ -116,6 +116,35 @@ module four_state_tb;
   // known. A start of 00 asserts the resets from the first edge and closes that gap.
   logic [1:0] sync_start;
 
+`ifdef NETLIST
+  // Instance names of the netlist's flops, written by scripts/four_state.sh
+  `include "four_state_netlist.svh"
+
+  // A force on a cell's output does not reach its state, so each stage is held until the
+  // first rising edge of its clock has loaded the next stage from it
+  initial begin
+    if ($value$plusargs("sync_start=%b", sync_start)) begin
+      force dut.`CORE_DELAY_0 .QN = !sync_start[0];
+      force dut.`CORE_DELAY_1 .QN = !sync_start[1];
+      force dut.`RING_DELAY_0 .QN = !sync_start[0];
+      force dut.`RING_DELAY_1 .QN = !sync_start[1];
+      fork
+        begin
+          @(posedge core_clk);
+          #0.1;
+          release dut.`CORE_DELAY_0 .QN;
+          release dut.`CORE_DELAY_1 .QN;
+        end
+        begin
+          @(posedge ring_clk);
+          #0.1;
+          release dut.`RING_DELAY_0 .QN;
+          release dut.`RING_DELAY_1 .QN;
+        end
+      join
+    end
+  end
+`else
   initial begin
     if ($value$plusargs("sync_start=%b", sync_start)) begin
       force dut.core_reset.delay_stage = sync_start;
@@ -125,6 +154,7 @@ module four_state_tb;
       release dut.ring_reset.delay_stage;
     end
   end
+`endif
 
   initial begin
     void'($value$plusargs("reset_at=%f", reset_at));
@@ -155,9 +185,24 @@ module four_state_tb;
   logic [63:0] sram_address;
   logic        sram_access_unknown;
 
+`ifdef NETLIST
+  assign sram_chip_enable = {dut.\store.sram.buf1_bank3 .ce_in, dut.\store.sram.buf1_bank2 .ce_in,
+                             dut.\store.sram.buf1_bank1 .ce_in, dut.\store.sram.buf1_bank0 .ce_in,
+                             dut.\store.sram.buf0_bank3 .ce_in, dut.\store.sram.buf0_bank2 .ce_in,
+                             dut.\store.sram.buf0_bank1 .ce_in, dut.\store.sram.buf0_bank0 .ce_in};
+  assign sram_write_enable = {dut.\store.sram.buf1_bank3 .we_in, dut.\store.sram.buf1_bank2 .we_in,
+                              dut.\store.sram.buf1_bank1 .we_in, dut.\store.sram.buf1_bank0 .we_in,
+                              dut.\store.sram.buf0_bank3 .we_in, dut.\store.sram.buf0_bank2 .we_in,
+                              dut.\store.sram.buf0_bank1 .we_in, dut.\store.sram.buf0_bank0 .we_in};
+  assign sram_address = {dut.\store.sram.buf1_bank3 .addr_in, dut.\store.sram.buf1_bank2 .addr_in,
+                         dut.\store.sram.buf1_bank1 .addr_in, dut.\store.sram.buf1_bank0 .addr_in,
+                         dut.\store.sram.buf0_bank3 .addr_in, dut.\store.sram.buf0_bank2 .addr_in,
+                         dut.\store.sram.buf0_bank1 .addr_in, dut.\store.sram.buf0_bank0 .addr_in};
+`else
   assign sram_chip_enable = dut.store.sram.chip_enable;
   assign sram_write_enable = dut.store.sram.write_enable;
   assign sram_address = dut.store.sram.address;
+`endif
 
   always_comb begin
     sram_access_unknown = 1'b0;
@@ -310,26 +355,41 @@ module four_state_tb;
   // Status handshake: the window must reach the first snapshot and the core's arming
   realtime snapshot_time = -1.0;
   realtime armed_time = -1.0;
+  logic    snapshot_valid;
+  logic    armed;
+
+`ifdef NETLIST
+  assign snapshot_valid = !dut.`SNAPSHOT_VALID .QN;
+  assign armed = !dut.`ARMED .QN;
+`else
+  assign snapshot_valid = dut.config_node.status_handshake.snapshot_valid;
+  assign armed = dut.config_node.start_handshake.armed;
+`endif
 
   initial begin
     wait (ring_released);
-    wait (dut.config_node.status_handshake.snapshot_valid === 1'b1);
+    wait (snapshot_valid === 1'b1);
     snapshot_time = $realtime;
   end
 
   initial begin
     wait (core_released);
-    wait (dut.config_node.start_handshake.armed === 1'b1);
+    wait (armed === 1'b1);
     armed_time = $realtime;
   end
 
-  // Every net and register of the block, for the internal summary
+  // Every net and register of the block, for the internal summary. In the netlist that is
+  // the top level alone, where each flop is known by the net on its output.
   string vcd_file;
 
   initial begin
     if ($value$plusargs("vcd=%s", vcd_file)) begin
       $dumpfile(vcd_file);
+`ifdef NETLIST
+      $dumpvars(1, dut);
+`else
       $dumpvars(0, dut);
+`endif
     end
   end
 

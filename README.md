@@ -79,11 +79,20 @@ Open, each with its figure in `signoff/pending`:
 
 The one surviving mutant (a clock-gate enable in `tsu_window_entry` that only reloads flops with the values they
 hold) has no test, because it changes no port.
-The four-state check runs in Icarus, which takes the else branch of an `if` on an unknown value, so a flop whose
-reset branch is its only clear can come out known by accident; the scenario with the reset synchronizers forced to
-00 covers the one case seen (a ready without reset), and any other such `if` could hide an unknown in the same way.
-It checks only the idle state after reset, and four one-bit data registers qualified by a reset valid stay unknown
-there.
+The four-state check runs in Icarus, which takes the else branch of an `if` on an unknown value, so on the RTL a flop
+whose reset branch is its only clear can come out known by accident.
+Its netlist mode runs the same four scenarios on the synthesized netlist, where every such `if` has become gates that
+pass an unknown select on.
+On run 3's synthesized netlist it passes with the same port tables as the RTL, and its bad netlist fails with the
+synchronizers at X and at 00, where the RTL copy with the same fault fails only at 00.
+The netlist run shows what the RTL run hides in the start handshake. After both resets from an unknown start, the core
+leaves its reset at 11.5 ns, but the ring clears its start request only at 47.3 ns, so the synchronized request is
+unknown from 13.5 to 48.5 ns and `job_tag`, `start_discarded` and their bits in both status snapshots (nine flops)
+stay unknown to the end of the run.
+They are status data and no watched port, so the check passes.
+Not checked: the netlists after scan insertion and the final one, the SRAM (a behavioural model whose own `if` on
+its pins can hide an unknown, so the testbench watches the pins instead), cell delays, scan_mode or scan_en high, and
+any state but the idle one after reset, in which four one-bit data registers qualified by a reset valid stay unknown.
 The skew script's bad input is built on run 2's tree, which fails already, so it has not yet turned a passing
 database into a failing one; the script's passing branch was seen only on run 4's global-routed database.
 
@@ -104,7 +113,7 @@ on the final database, and fails if any of them fails.
 
 | own check | command | what it judges | bad input that must fail it |
 |---|---|---|---|
-| four-state reset | `make four-state` | no control output is unknown after reset, in Icarus from an unknown start | two RTL copies with one reset line removed |
+| four-state reset | `make four-state`, and `scripts/four_state.sh --netlist NETLIST` on the synthesized netlist | no control output is unknown after reset, in Icarus from an unknown start, on the RTL and on the netlist with the kit's cell models | two RTL copies with one reset line removed, and for the netlist `tests/cases/four_state_ready_hold.py` (the fac_ready flop holds its value through core reset) |
 | scan shift | `scripts/scan_shift.sh DB CHAINS` | each of the nine chains shifts a pattern with the stitcher's length and polarity (Verilator on the netlist written from the database) | `--broken` cuts links in chains 3 and 6 |
 | clock skew | `make skew` | skew over every core_clk flop and SRAM clock pin, at most 80 ps at SS and at FF, and the insertion delay | `tests/cases/skew_late_sram.tcl` (six buffers ahead of one SRAM) |
 | SLVT share | `make slvt-share` | at most 35% of standard cells are SLVT | `tests/cases/slvt_swap.tcl` (every second RVT cell swapped) |
