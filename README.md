@@ -77,8 +77,15 @@ Open, each with its figure in `signoff/pending`:
 - 5,542 hold buffers after the balanced tree of run 4 (4,882 in run 3), most of them for the SRAMs' hold at their
   inputs.
 
-The one surviving mutant (a clock-gate enable in `tsu_window_entry` that only reloads flops with the values they
-hold) has no test, because it changes no port.
+The one surviving mutant of the sign-off draw (`!complete_q` stuck at 1 in the flag-gate enable of
+`tsu_window_entry`, which only reloads flags with the values they hold) changes no port, so the sign-off bench, which
+reaches the block through its ports alone, cannot kill it, and it still counts as a survivor there (19 of 20 control
+mutants killed).
+The specification now states when each window entry's clock gates open (Gather window, Entry clock gates), and
+`make window-gates` checks those enables in every cycle of every entry through all ten bench runs, from a wrapper
+around the bench that reaches into the entries.
+It passes on the RTL and fails all ten runs on a copy carrying that mutant (`tests/cases/window_gate_open.sh`, in
+`make bad-inputs`); a gate that never opens has not been tried as a bad input.
 The four-state check runs in Icarus, which takes the else branch of an `if` on an unknown value, so on the RTL a flop
 whose reset branch is its only clear can come out known by accident.
 Its netlist mode runs the same four scenarios on the synthesized netlist, where every such `if` has become gates that
@@ -113,7 +120,8 @@ on the final database, and fails if any of them fails.
 
 | own check | command | what it judges | bad input that must fail it |
 |---|---|---|---|
-| four-state reset | `make four-state`, and `scripts/four_state.sh --netlist NETLIST` on the synthesized netlist | no control output is unknown after reset, in Icarus from an unknown start, on the RTL and on the netlist with the kit's cell models | two RTL copies with one reset line removed, and for the netlist `tests/cases/four_state_ready_hold.py` (the fac_ready flop holds its value through core reset) |
+| four-state reset | `make four-state`, and `make four-state-netlist` (`scripts/four_state.sh --netlist`) on the synthesized netlist | no control output is unknown after reset, in Icarus from an unknown start, on the RTL and on the netlist with the kit's cell models | two RTL copies with one reset line removed, and for the netlist `tests/cases/four_state_ready_hold.py` (the fac_ready flop holds its value through core reset) |
+| window-entry clock gates | `make window-gates` | each entry's static, operand and flag gate enables follow the specification's rule in every cycle of the ten bench runs (Verilator, RTL) | `tests/cases/window_gate_open.sh` (the flag gate also opens while a complete row waits) |
 | scan shift | `scripts/scan_shift.sh DB CHAINS` | each of the nine chains shifts a pattern with the stitcher's length and polarity (Verilator on the netlist written from the database) | `--broken` cuts links in chains 3 and 6 |
 | clock skew | `make skew` | skew over every core_clk flop and SRAM clock pin, at most 80 ps at SS and at FF, and the insertion delay | `tests/cases/skew_late_sram.tcl` (six buffers ahead of one SRAM) |
 | SLVT share | `make slvt-share` | at most 35% of standard cells are SLVT | `tests/cases/slvt_swap.tcl` (every second RVT cell swapped) |
