@@ -61,6 +61,9 @@ export SKIP_ANTENNA_REPAIR = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(INPUTS)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(INPUTS)/flow/resize_pre.tcl
+# Run 3 had 31 pins up to 15% over the slew limit after extraction, where the
+# global-route estimate had none, so repair aims 15% under the limit.
+export SLEW_MARGIN = 15
 
 # Clock tree
 # Port budgets follow the built tree, so timing repair waits for the SDC to be
@@ -69,7 +72,14 @@ export PRE_CTS_TCL = $(INPUTS)/flow/cts_pre.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(INPUTS)/flow/cts_post.tcl
+# Margins from run 3, global-route slack against its extracted sign-off
+# timing over the worst 300 endpoints (runs/005): setup at SS read up to 41 ps
+# optimistic (95th percentile), hold at FF up to 9 ps.
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(INPUTS)/flow/grt_pre.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(INPUTS)/flow/final_pre.tcl

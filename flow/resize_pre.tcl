@@ -4,3 +4,5 @@
 # analysis is lifted for this stage's repair_design. The next stage reads the
 # SDC again.
 unset_case_analysis [get_ports scan_en]
+
+source [file join [file dirname [info script]] scan_drive.tcl]

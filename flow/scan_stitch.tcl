@@ -127,6 +127,50 @@ proc port_net {block name} {
   return $net
 }
 
+# Port buffers
+# Port buffering ran before the chains existed, so every scan port gets its
+# buffer here, placed at the pin for legalization to settle. sign-off wants a
+# buffer between each switching port and the logic.
+set ::port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+proc port_buffer {block bterm input output name} {
+  set buffer [odb::dbInst_create $block $::port_buffer_master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getBBox] getDX])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Net that feeds a scan input: the port's buffer output, inserted if missing
+proc scan_input_net {block index} {
+  set name "scan_in\[$index\]"
+  set port [port_net $block $name]
+  set bterm [$block findBTerm $name]
+  set loads {}
+  foreach pin [$port getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  set buffered [odb::dbNet_create $block "scan_in_${index}_buffered"]
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $buffered
+  }
+  port_buffer $block $bterm $port $buffered "scan_in_buffer_$index"
+  return $buffered
+}
+
 # Scan flops by clock domain
 set domains {core_clk {} ring_clk {}}
 foreach inst [$block getInsts] {
@@ -170,7 +214,7 @@ foreach entry $chains {
   }
   set flops [concat [lreplace $flops $end $end] [list [lindex $flops $end]]]
 
-  set previous [port_net $block "scan_in\[$index\]"]
+  set previous [scan_input_net $block $index]
   foreach flop $flops {
     [$flop findITerm SI] connect $previous
     set output [$flop findITerm QN]
@@ -199,7 +243,9 @@ foreach entry $chains {
       odb::dbNet_destroy $tie_net
     }
   }
-  $scan_out connect $previous
+  set scan_out_net [odb::dbNet_create $block "scan_out_$index"]
+  $scan_out connect $scan_out_net
+  port_buffer $block $scan_out $previous $scan_out_net "scan_out_buffer_$index"
 
   set length [llength $flops]
   puts $report "# chain $index: $domain, $length flops, scan_out is scan_in [expr {$length % 2 ? "inverted" : "true"}]"
