@@ -111,6 +111,60 @@ foreach inst [$balance_block getInsts] {
 }
 estimate_parasitics -placement
 
+# Spread leaf nets
+# The few ungated flops (pass-through stages, reset synchronizers, status
+# settle counters) share leaf nets that the tree builder runs across the die:
+# run 5 read 88 ps of clock slew at TT on them at global route, against a
+# limit of 60. A leaf net whose flops and driver span more than 40 um gets one
+# buffer for each 20 um tile of its flops, at their centroid. Such a buffer
+# moves up the tree below when its flops arrive late.
+set split_span [expr {40 * [$balance_block getDbUnitsPerMicron]}]
+set split_tile [expr {20 * [$balance_block getDbUnitsPerMicron]}]
+set split_nets [dict create]
+set split_count 0
+foreach net [$balance_block getNets] {
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] ne "CLK" || !([string match *DFF* [$master getName]] || [string match SDF* [$master getName]])} {
+      set leaf 0
+      break
+    }
+    lappend sinks $iterm
+  }
+  if {!$leaf || [llength $sinks] < 2 || [llength [$net getBTerms]] || [$net getFirstOutput] eq "NULL"} continue
+  set xs [lmap iterm $sinks {[[$iterm getInst] getBBox] xMin}]
+  set ys [lmap iterm $sinks {[[$iterm getInst] getBBox] yMin}]
+  set driver [[[$net getFirstOutput] getInst] getBBox]
+  set all_xs [concat $xs [$driver xMin]]
+  set all_ys [concat $ys [$driver yMin]]
+  set span [expr {[tcl::mathfunc::max {*}$all_xs] - [tcl::mathfunc::min {*}$all_xs] + [tcl::mathfunc::max {*}$all_ys] - [tcl::mathfunc::min {*}$all_ys]}]
+  if {$span <= $split_span} continue
+  set tiles [dict create]
+  foreach iterm $sinks x $xs y $ys {
+    dict lappend tiles "[expr {$x / $split_tile}],[expr {$y / $split_tile}]" [list $iterm $x $y]
+  }
+  dict for {tile members} $tiles {
+    set pins {}
+    foreach member $members {
+      lappend pins {*}[get_pins [balance_pin_name [lindex $member 0]]]
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    set dbu [$balance_block getDbUnitsPerMicron]
+    incr split_count
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_leaf_$split_count -net_name clock_leaf_net_$split_count
+    set leaf_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    dict set split_nets [$leaf_net getName] [[[$leaf_net getFirstOutput] getInst] findITerm A]
+  }
+}
+puts "clock balance: $split_count leaf buffers on spread leaf nets"
+estimate_parasitics -placement
+
 # Clock sinks by branch
 set balance_flops {}
 set balance_groups [dict create]
@@ -141,6 +195,10 @@ foreach inst [$balance_block getInsts] {
   }
   lappend balance_flops $arrival
   lassign $root root_iterm kind
+  if {$kind eq "ungated" && [dict exists $split_nets [[$clock getNet] getName]]} {
+    set root_iterm [dict get $split_nets [[$clock getNet] getName]]
+    set kind gate
+  }
   if {$kind eq "gate"} {
     set key [balance_pin_name $root_iterm]
     if {[dict exists $balance_groups $key]} {
@@ -157,18 +215,42 @@ set balance_target [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]]
 puts [format "clock balance: %d flops from %.1f to %.1f ps, target %.1f ps (98th percentile), %d branch roots" \
   [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $balance_target [dict size $balance_groups]]
 
-# Late SRAMs move up their chain, early roots get delay buffers
-# Only the SRAMs move, since each takes one load to a net higher in the tree.
+# Late SRAMs and leaf buffers move up their chain, toward the median flop
+# arrival, and early roots get delay buffers up to the target. Only SRAMs and
+# leaf buffers move, since each takes one load to a net higher in the tree. A
+# tree buffer left with no load goes.
+set balance_median [lindex $sorted [expr {[llength $sorted] / 2}]]
+
+proc balance_prune {net} {
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set inst [balance_driver $net]
+    if {[llength [$net getBTerms]] || $inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+      return
+    }
+    set input [balance_input $inst]
+    set upper [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    puts "  [$inst getName] drives nothing now and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
 set buffer_plan {}
 set moved 0
 dict for {key entry} $balance_groups {
   lassign $entry root_iterm arrivals
   set root_arrival [balance_arrival [balance_pin_name $root_iterm]]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-  set wanted [expr {$root_arrival - ($mean - $balance_target)}]
-  if {$mean > $balance_target + $balance_tolerance && [dict exists $balance_srams $key]} {
+  if {$mean > $balance_target + $balance_tolerance && ([dict exists $balance_srams $key] || [string match clock_leaf_* $key])} {
+    set wanted [expr {$root_arrival - ($mean - $balance_median)}]
     set best [$root_iterm getNet]
-    set best_error [expr {$mean - $balance_target}]
+    set best_error [expr {$mean - $balance_median}]
     set net $best
     for {set hops 0} {$hops < 20} {incr hops} {
       set inst [balance_driver $net]
@@ -192,8 +274,10 @@ dict for {key entry} $balance_groups {
       }
     }
     if {$best ne [$root_iterm getNet]} {
+      set old [$root_iterm getNet]
       $root_iterm disconnect
       $root_iterm connect $best
+      balance_prune $old
       incr moved
       puts [format "  %s %+.1f ps late, moved to %s" $key [expr {$mean - $balance_target}] [$best getName]]
     }
@@ -230,4 +314,4 @@ if {[llength $buffer_plan]} {
   }
 }
 estimate_parasitics -placement
-puts "clock balance: $moved SRAM clock pins moved up, $inserted buffers inserted"
+puts "clock balance: $moved SRAM clock pins and leaf buffers moved up, $inserted buffers inserted"
