@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(INPUTS)/flow/config.mk INPUTS=$(INPUTS) \
 	WORK_HOME=$(BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts global-route route final image routed-image check-floorplan early bench function model four-state scan-shift skew slvt-share layout-check bad-inputs own-checks ci inputs signoff clean
+.PHONY: all synth floorplan place cts global-route route final image routed-image check-floorplan early bench function model four-state four-state-netlist window-gates scan-shift skew slvt-share layout-check bad-inputs own-checks ci inputs signoff clean
 
 all: place
 
@@ -85,21 +85,34 @@ place: inputs
 	$(MAKE) --no-print-directory $(BUILD)/placed.odb
 
 # Clock tree
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(INPUTS)/flow/resize_pre.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(INPUTS)/flow/resize_pre.tcl $(INPUTS)/flow/scan_drive.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(INPUTS)/flow/cts_pre.tcl $(INPUTS)/flow/cts_post.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(INPUTS)/flow/cts_pre.tcl $(INPUTS)/flow/cts_post.tcl \
+  $(INPUTS)/flow/clock_balance.tcl $(INPUTS)/flow/scan_drive.tcl
 	$(ORFS) do-4_1_cts do-4_cts
 
 cts: inputs
 	$(MAKE) --no-print-directory $(RESULTS)/4_cts.odb
 
 # Routing
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(INPUTS)/flow/grt_pre.tcl $(INPUTS)/flow/scan_drive.tcl
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed routing runs at a pinned thread count, so that it repeats exactly,
+# and reports its markers after every iteration.
+ROUTE_CORES ?= 12
+ROUTE_ARGS := -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
+
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_ARGS="$(ROUTE_ARGS)" do-5_2_route do-5_3_fillcell
+
+# Routed-database ECO, which writes the routed database that the final stage reads
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(INPUTS)/flow/eco.tcl
+	rm -f $@
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(INPUTS)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $@
+	$(ORFS) do-5_route.sdc
 
 global-route: inputs
 	$(MAKE) --no-print-directory $(RESULTS)/5_1_grt.odb
@@ -156,6 +169,14 @@ model:
 four-state:
 	scripts/four_state.sh
 
+# Window-entry clock-gate enables against the specification's rule, in every bench run
+window-gates:
+	tb/window_gates.sh rtl $(BUILD)/window_gates
+
+# The same check on the synthesized netlist, where an unknown select propagates
+four-state-netlist: synth
+	FLOW_HOME=$(FLOW_HOME) scripts/four_state.sh --netlist $(BUILD)/synth.v
+
 # Scan shift through every chain, and once through a netlist with two broken links
 scan-shift: global-route
 	scripts/scan_shift.sh $(RESULTS)/5_1_grt.odb $(RESULTS)/scan_chains.txt
@@ -181,6 +202,7 @@ bad-inputs: final
 	  openroad -exit -no_splash tests/cases/slvt_swap.tcl
 	! SLVT_DB=$(BUILD)/slvt_swapped.odb openroad -exit -no_splash scripts/slvt_share.tcl
 	scripts/scan_shift.sh --broken $(BUILD)/final.odb $(RESULTS)/scan_chains.txt
+	tests/cases/window_gate_open.sh $(BUILD)/window_gate_open
 	! PLACED_DB=$(RESULTS)/5_1_grt.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb FLOW_CONFIG=flow/config.mk \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
@@ -188,7 +210,7 @@ OWN := $(BUILD)/own
 own-checks: final
 	@mkdir -p $(OWN)
 	@status=0; \
-	for check in four-state skew slvt-share layout-check bad-inputs; do \
+	for check in four-state four-state-netlist window-gates skew slvt-share layout-check bad-inputs; do \
 	  $(MAKE) --no-print-directory $$check > $(OWN)/$$check.log 2>&1 \
 	    && echo "PASS $$check" || { echo "FAIL $$check (see $(OWN)/$$check.log)"; status=1; }; \
 	done; \
