@@ -8,6 +8,8 @@ Only faults that could be shown with a failing case were kept.
 The table gives each one with its severity, the fix or the reason for none, and the testbench run or flow run that
 covers it.
 Rows 12 to 15 come from a second review of the fixed plan, and their fixes are rules of the specification.
+Rows 16 to 19 come from the sign-off run of the first routed block (run 3) and its mutant run, and review the fixes
+that changed a rule of the specification or the structure of the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +144,43 @@ Rows 12 to 15 come from a second review of the fixed plan, and their fixes are r
      - The result is rounded to 24 significant bits with an unbounded exponent before the comparison with 2^-126. The
        example gives +0.0 in the lanes, and FP32 0x3F000000 times 0x00FFFFFF gives +0.0 in the scale multiplier.
      - ``+test=fp_corners`` (the fpcorner case, which holds both products).
+   * - 16
+     - In the shift mode of run 3's sign-off, ``core_rst_n`` was timed as a core_clk input with 0 ps of outside delay
+       against the mean clock arrival, while the synchronizer flops it clears were clocked 93 ps after that mean. The
+       removal check failed by 100.6 ps (ring side 32.6 ps), and one hold path from the pin failed by 1.1 ps.
+     - medium
+     - The scan protocol holds both reset pins high through every shift (Scan and clock gating). In shift every scan
+       flop takes SI, so the pins have no work there. The shift constraints hold them high by case analysis, and the
+       scan shift simulation ties them high. They stay free in capture.
+     - Sign-off shift mode (removal and hold at SS and FF). ``scripts/scan_shift.sh`` on the final netlist.
+   * - 17
+     - The few ungated core_clk flops (pass-through stages, reset synchronizers, status settle counters) shared leaf
+       nets that the tree builder ran across the die. Run 3 read 85 ps of clock slew at TT on six pass-through credit
+       flops (limit 60) and a port-register spread of 53.1 ps (limit 50), and run 5 still read 88 ps at global route.
+     - medium
+     - After the tree builder, ``flow/clock_balance.tcl`` gives a leaf net whose flops and driver span more than 40 um
+       a buffer for each 20 um tile of its flops, moves a leaf buffer whose flops arrive late up the tree toward the
+       median flop arrival, and removes a tree buffer left without a load. Clock gates also move to the centroid of
+       their flops before the tree is built.
+     - Sign-off clocks check (clock slew, port-register spread). ``scripts/clock_skew.sh`` on the extracted final
+       layout.
+   * - 18
+     - Mutant 109 of the sign-off draw (``!complete_q`` stuck at 1 in a window entry's flag-gate enable) survived. The
+       flag gate then also opens while a complete row waits, and reloads flags with the values they hold, so no port
+       differs and the bench cannot see it.
+     - low
+     - The specification states when each entry's static, operand and flag gates open (Gather window, Entry clock
+       gates). The design is unchanged.
+     - ``make window-gates`` (every cycle of every entry in the ten bench runs). ``tests/cases/window_gate_open.sh``
+       fails it with the mutant applied.
+   * - 19
+     - Run 3's worst setup path (-29.4 ps at SS) ran from ``gather.head_q[1]``, one bit of the one-hot head pointer, to
+       ``gather.retire_operand[18]``. The bit selects 457 loads through a chain of six buffers (about 630 ps), from an
+       x1 scan flop that the flow was not allowed to size, and its launch clock came 100 ps after the capture clock.
+     - medium
+     - No RTL change. Copies of the select register merge in synthesis (Yosys merges equal flops, and a ``keep`` on
+       the register did not stop it in a trial), so a replicated select would need a clock gate per copy. The flow
+       now sizes scan flops, repairs setup with a 40 ps margin measured from run 3's slack against extraction, and
+       ends with an ECO on the extracted routed database, which in a trial on run 3's routed block took the path
+       from -29.4 to +5.5 ps (estimate for the changed nets) with 20 resized cells.
+     - Sign-off setup at SS, func mode.
