@@ -181,6 +181,6 @@ that changed a rule of the specification or the structure of the clock tree.
      - No RTL change. Copies of the select register merge in synthesis (Yosys merges equal flops, and a ``keep`` on
        the register did not stop it in a trial), so a replicated select would need a clock gate per copy. The flow
        now sizes scan flops, repairs setup with a 40 ps margin measured from run 3's slack against extraction, and
-       ends with an ECO on the extracted routed database, which in a trial on run 3's routed block took the path
-       from -29.4 to +5.5 ps (estimate for the changed nets) with 20 resized cells.
+       ends with an ECO on the extracted routed database, which in a trial on run 3's routed block took the worst
+       setup slack from -29.4 to +7.8 ps with 24 threshold-voltage swaps and no wire changed.
      - Sign-off setup at SS, func mode.
