@@ -7,7 +7,7 @@ read_db $::env(LAYOUT_DB)
 # The congestion map needs the global router's grid in this session
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion
+global_route -allow_congestion -congestion_iterations 5
 
 set band {0 0 204.444 34}
 gui::show {
