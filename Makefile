@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(INPUTS)/flow/config.mk INPUTS=$(INPUTS) \
 	WORK_HOME=$(BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts global-route route final image routed-image check-floorplan early bench function model four-state four-state-netlist window-gates scan-shift skew slvt-share layout-check bad-inputs own-checks ci inputs signoff clean
+.PHONY: all synth floorplan place cts global-route route final image routed-image check-floorplan early bench function model four-state four-state-netlist window-gates scan-shift skew slvt-share layout-check bad-inputs own-checks ci inputs signoff views clean
 
 all: place
 
@@ -205,6 +205,11 @@ bad-inputs: final
 	tests/cases/window_gate_open.sh $(BUILD)/window_gate_open
 	! PLACED_DB=$(RESULTS)/5_1_grt.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb FLOW_CONFIG=flow/config.mk \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# Hand-off views from the final database, each read back once
+views: final
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) scripts/views.sh $(BUILD)/final.odb $(RESULTS) \
+	  constraints/func.sdc constraints/shift.sdc $(BUILD)/views
 
 OWN := $(BUILD)/own
 own-checks: final

@@ -1,0 +1,441 @@
+=====================================
+Sundsvall-TSU chip integration notes
+=====================================
+
+The chip places 16 copies of the block (``tsu``), one in each solver core, between the core's stream fetcher and its
+SpMV unit.
+The fetcher feeds the factor and row streams on the north edge and its 512-bit bus on the west edge, the bus leaves
+on the east edge toward the SpMV unit, and the vector ports, the configuration ring, scan, clocks and resets are on
+the south edge.
+The block is a flat ASAP7 hard macro of 204.444 by 136.08 um with its own power grid up to M9.
+These notes say what the chip must give each copy and what it gets back.
+The ports and their behaviour are specified in the interface specification, and the block's design in the
+specification.
+
+Every figure below comes from the routed and extracted database of run 3 (RTL 119445e), unless another run is named.
+The timing figures measured on the views themselves are recorded in the run record *Views read-back on run 3*.
+The block is not signed off (see the last section).
+
+
+Hand-off views
+==============
+
+``make views`` builds the views from the final database into ``build/tsu/views`` with ``scripts/views.sh``, and reads
+each one back once with the tool that uses it.
+The folder holds a README that lists the files again.
+Read together by OpenSTA at SS, ``tsu.v``, ``tsu.spef`` and ``tsu_func.sdc`` give the same worst setup slack as run 3's
+sign-off (-29.39 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Contents
+   * - ``tsu.gds``
+     - Final layout with fill cells, as the flow streamed it with the platform's layer map. Top cell ``tsu``.
+   * - ``tsu.lef``
+     - Abstract: outline, signal pins on their edges, obstructions over the whole block on M1 to M8, ``VDD`` and
+       ``VSS`` on M9.
+   * - ``tsu.v``
+     - Netlist for timing and simulation. No supply pins, and no fill, decap or tap cells.
+   * - ``tsu_pg.v``
+     - Netlist for LVS. ``VDD`` and ``VSS`` on every instance, and every instance of the layout kept.
+   * - ``tsu.spef``
+     - Parasitics of the flow's one extraction corner (OpenRCX with the platform's rules), used at SS and at FF.
+   * - ``tsu_func_ss.lib``, ``tsu_func_ff.lib``
+     - Timing models of the functional mode at SS (0.63 V, 100 C) and FF.
+   * - ``tsu_shift_ss.lib``, ``tsu_shift_ff.lib``
+     - Timing models of the scan shift mode at SS and FF.
+   * - ``tsu_func.sdc``, ``tsu_shift.sdc``
+     - The block's constraints by mode, written by OpenSTA on the final database. Lines that belong to the block
+       alone end in ``;# block``.
+   * - ``tsu_scan_chains.txt``
+     - Scan flops of each chain in shift order, with the chain's clock, length and polarity.
+
+
+Pins
+====
+
+Signal pins sit on the die edge, on M4 and M6 on the west and east edges and on M5 on the north and south edges.
+No signal uses M7, M8 or M9.
+Each budget is the delay outside the block, counted from the mean clock arrival at the block's port registers
+(see Clocks).
+Every input goes first into a flop and every output comes from a flop.
+
+.. list-table:: Signal pins in run 3 (x from the west edge, y from the south edge)
+   :header-rows: 1
+   :widths: 9 30 7 9 19 13 13
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Position (um)
+     - Clock
+     - Budget in / out
+   * - north
+     - ``fac_valid``, ``fac_ready``, ``fac_data[255:0]``, ``row_valid``, ``row_ready``, ``row_data[63:0]``
+     - 324
+     - M5
+     - x 88.0 to 183.9
+     - core_clk
+     - 450 / 450 ps
+   * - west
+     - ``bus_in_valid``, ``bus_in_data[511:0]``, ``crd_out[3:0]``
+     - 517
+     - M4, M6
+     - y 2.1 to 30.4
+     - core_clk
+     - 550 / 550 ps
+   * - east
+     - ``bus_out_valid``, ``bus_out_data[511:0]``, ``crd_in[3:0]``
+     - 517
+     - M4, M6
+     - y 2.1 to 30.4, each at its west partner's height and layer
+     - core_clk
+     - 500 / 500 ps
+   * - south
+     - ``vin_valid``, ``vin_ready``, ``vin_data[63:0]``
+     - 66
+     - M5
+     - x 85.7 to 92.0
+     - core_clk
+     - 400 / 400 ps
+   * - south
+     - ``vout_valid``, ``vout_ready``, ``vout_data[63:0]``
+     - 66
+     - M5
+     - x 112.5 to 118.8
+     - core_clk
+     - 400 / 400 ps
+   * - south
+     - ``ring_in_valid``, ``ring_in_data[39:0]``, ``ring_out_valid``, ``ring_out_data[39:0]``
+     - 82
+     - M5
+     - x 167.7 to 175.5
+     - ring_clk
+     - 8 / 8 ns
+   * - south
+     - ``scan_en``, ``scan_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 20
+     - M5
+     - x 6.2 to 36.8
+     - core_clk (func), both (shift)
+     - 500 / 500 ps (func), 4 / 4 ns (shift)
+   * - south
+     - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``
+     - 4
+     - M5
+     - x 102.2 to 102.3
+     - 
+     - see Clocks and Resets
+
+The budgets are the same at SS and FF, and the minimum delay outside is 0 ps on every port.
+In shift every port has 4 ns in and out against the 10 ns clocks.
+``fac_data[255:224]`` are unused by definition and go nowhere.
+
+The pin placer sets the exact positions within regions that ``flow/pins.tcl`` fixes, so they can move between runs.
+The regions (fractions of the die width, from the west) are north 0.10 to 0.90 for the streams, and south 0.03 to 0.18
+for scan, 0.20 to 0.45 for ``vin``, 0.51 to 0.54 for the resets, 0.55 to 0.80 for ``vout`` and 0.82 to 0.97 for the ring.
+``core_clk`` is at the centre of the south edge.
+The pass-through pins take every second M4 and M6 track from 1 um above the core's bottom edge, in bit order, at the
+same heights on both edges.
+The flow of the current commit moves ``ring_clk`` 2.4 um west of ``core_clk`` and the resets into their region at
+0.51, so run 3's LEF is final only for the other pins.
+
+
+Supplies
+========
+
+``VDD`` and ``VSS`` are the block's only supplies, each as 19 vertical M9 stripes, 1.6 um wide on a 10.8 um pitch,
+from y = 1.071 to 135.009 um.
+The ``VSS`` stripes start at x = 2.82 um and the ``VDD`` stripes at x = 5.22 um.
+Below them the block has its own straps on M5 to M8 and the followpin rails on M1 and M2.
+The LEF obstructs M8 over the whole block and leaves M9 open outside the stripes, so the chip can connect either by
+continuing its M9 straps onto the stripes at the same x and width, or from a grid on the Pad layer through V9.
+Every stripe of both rails must be connected.
+
+The static IR drop limit of the specification is 2% per rail (14 mV of the 0.7 V supply), and it covers the block and
+the chip together, because their drops add.
+Run 3's sign-off measured the block's own share with ideal supplies at all 19 M9 stripes of each rail, on the workload
+activity of the testbench, with each SRAM counted at 2.0 mW.
+
+.. list-table:: Static IR drop (run 3 sign-off, ir section)
+   :header-rows: 1
+   :widths: 12 20 22 46
+
+   * - Rail
+     - Block's drop
+     - Share of the 14 mV limit
+     - Left to the chip's grid at the block's M9 pins
+   * - VDD
+     - 4.65 mV (0.66%)
+     - 33%
+     - 9.35 mV (1.34%)
+   * - VSS
+     - 4.07 mV (0.58%)
+     - 29%
+     - 9.93 mV (1.42%)
+
+The chip's grid must therefore hold every ``VDD`` stripe within 9.35 mV below the supply and every ``VSS`` stripe within
+9.93 mV above ground, while the block draws its 67.3 mW (about 96 mA at 0.7 V, run 3's sign-off power on the workload
+at TT).
+The power and the drop rest on the SRAMs' stated 2.0 mW and on fakeram's typical-only view, so both are estimates.
+The block's worst points were a core_clk delay buffer at (123.66, 92.07) um on ``VDD`` and a core_clk leaf buffer at
+(49.41, 92.88) um on ``VSS``.
+
+
+Clocks
+======
+
+``core_clk`` runs at 1.0 GHz in the functional mode, and ``ring_clk`` at 50 MHz, asynchronous to it.
+In scan shift both run at 100 MHz.
+Both pins are on M5 on the south edge and are marked ``USE CLOCK`` in the LEF.
+Each clock has one tree inside the block, and the latest ``core_clk`` sink is an SRAM clock pin.
+
+The insertion delays below are measured from each clock pin with an ideal edge at the pin, with the extracted
+parasitics and no OCV derate.
+The minimum and maximum are the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` for a rising edge.
+The budget reference is the mean arrival over the flops (SRAMs and clock gates left out), which is the latency that
+the port budgets assume.
+The maximum ``core_clk`` delay ends at an SRAM clock pin, whose load comes from fakeram's typical-only view, so it is
+an estimate.
+
+.. list-table:: Clock insertion delay from the pin (run 3, ps)
+   :header-rows: 1
+   :widths: 16 12 18 18 20 16
+
+   * - Clock
+     - Corner
+     - Minimum
+     - Budget reference
+     - Maximum
+     - Pin load (fF)
+   * - core_clk
+     - SS
+     - 246.7
+     - 326.4
+     - 434.7 (estimate)
+     - 12.30
+   * - core_clk
+     - FF
+     - 151.9
+     - 199.2
+     - 313.7 (estimate)
+     - 12.76
+   * - ring_clk
+     - SS
+     - 122.3
+     - 128.6
+     - 136.1
+     - 10.91
+   * - ring_clk
+     - FF
+     - 76.2
+     - 80.0
+     - 84.5
+     - 11.37
+
+Here is how a budget reads at SS.
+The block's flops see ``core_clk`` about 326 ps after it reaches the pin.
+A fetcher flop clocked at the moment ``core_clk`` reaches the block's pin therefore launches 326 ps ahead of the
+budget's reference, and its clock-to-output delay and wire to ``fac_data`` may take up to 450 + 326 = 776 ps.
+A chip that times the block with the Liberty models and propagated clocks gets this from the models' clock tree paths
+and needs no such figure.
+
+The core_clk skew inside the block was 176.3 ps at SS and 155.6 ps at FF in run 3 (``make skew``, whose mean of
+360.3 ps at SS includes the SDC's BUFx4 driver at the pin), against the specification's 80 ps.
+The flow of the current commit balances the tree (run 4, 64.5 ps at global route), which also moves the insertion
+delay up (mean 439.9 ps at SS in run 4 at global route, with the driver), so the table above changes with the next routed run.
+
+
+Resets
+======
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asserted asynchronously.
+Each is released through a synchronizer in its own domain inside the block, so the chip needs no timing relation
+between a reset pin and its clock.
+The minimum low times hold with the domain's clock running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Pin
+     - Minimum low
+     - What it does alone
+   * - ``core_rst_n``
+     - 8 core_clk cycles
+     - Abandons the job, stops the stream and vector ports, keeps the ring node's registers and the pass-through
+       running.
+   * - ``ring_rst_n``
+     - 4 ring_clk cycles
+     - Clears the ring node and lets a running job finish. Flits that reach the node during its reset are dropped.
+
+At power-up both resets are applied together for at least their minimum lengths, with both clocks running.
+
+After a core reset alone, beats that the fetcher still offers belong to the abandoned job, and the block can't tell
+them from the next job's because beats carry no row number.
+The stream sources must therefore be flushed, with every pending beat withdrawn, before the next start.
+Software waits 200 ns after ``core_rst_n`` rises before it starts a job, or checks ``start_discarded`` after the start.
+A ring reset of one copy drops the flits passing through that node, so the ring's master should not reset a single
+node while requests are in flight on the chain.
+
+In the functional SDC every path from a reset pin is bounded to 1 ns, with no hold check.
+The functional models carry each pin as a recovery arc on the rising edge against its own clock pin and have no
+removal arc.
+The arc's negative value lets the release arrive after the clock edge at the pin: up to 350.8 ps at SS and 212.4 ps at
+FF for ``core_rst_n``, and 123.7 ps and 76.7 ps for ``ring_rst_n``.
+A release that misses the window costs one more clock edge, as the specification allows.
+Both pins must stay high through every scan shift (see Scan).
+
+
+Pass-through
+============
+
+``bus_in_valid`` and ``bus_in_data[511:0]`` reach ``bus_out_valid`` and ``bus_out_data`` exactly two ``core_clk``
+cycles later, and ``crd_in[3:0]`` reaches ``crd_out[3:0]`` two cycles later.
+There is no handshake, no reset and no hold, so a beat or credit is never lost or duplicated through a core or ring
+reset, and the outputs follow their inputs once the clock has run for two cycles after power-up.
+``bus_out_data`` is meaningful only with ``bus_out_valid``, because the data flops are clock-gated by the valid of
+their stage.
+
+Stage 1 sits at the input edge and stage 2 at the output edge, so the 517 wires across the block get a whole cycle.
+In run 3 the worst stage-to-stage path had 648.5 ps of setup slack at SS and 20.2 ps of hold slack at FF, nominal
+(608.0 ps and 11.2 ps with 5% OCV).
+The chip sees the stages only through the input arcs of ``bus_in_*`` and ``crd_in`` and the clock-to-output arcs of
+``bus_out_*`` and ``crd_out``.
+
+
+Configuration ring
+==================
+
+Each copy has one node on the chip's daisy-chained ring, on ``ring_clk``.
+The node samples ``ring_in_valid`` and ``ring_in_data[39:0]`` at each rising edge and drives ``ring_out_valid`` and
+``ring_out_data[39:0]`` one ``ring_clk`` cycle later, so the chip connects ``ring_out_*`` of one copy to ``ring_in_*``
+of the next.
+``ring_out_data`` holds the last flit while ``ring_out_valid`` is low.
+
+A request is executed where its 4-bit hop count reaches zero, and each node that passes a request on decreases it.
+Counting the copies from 0 along the chain from the ring's master, copy k is reached with hop count k, so 16 copies
+use hop counts 0 to 15.
+Every copy answers ``ID`` with the same value, 0x54535501, so the chip tells copies apart by their position on the
+chain.
+The flit format, the registers (CTRL, ROWS, STATUS, ID) and the start rules are in the interface specification.
+
+
+Scan
+====
+
+The block has nine scan chains.
+Every flop is on a chain except the two asynchronous stages of each reset synchronizer.
+
+.. list-table:: Chains of run 3 (``tsu_scan_chains.txt``)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2, 5
+     - core_clk
+     - 1,251
+     - inverted
+   * - 1, 3, 4, 6, 7
+     - core_clk
+     - 1,252
+     - true
+   * - 8
+     - ring_clk
+     - 82
+     - true
+
+A shift runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` high and both reset pins held high, from
+before the first shift edge until after the last.
+``scan_en`` makes every scan flop take SI and opens every clock gate.
+``scan_mode`` bypasses the reset synchronizers, so that in capture the reset pins act directly as the domains'
+synchronous resets.
+In the functional mode the chip ties ``scan_en`` and ``scan_mode`` low.
+Run 3's scan shift simulation passed on all nine chains.
+Only the shift mode has constraints, so capture timing and the switch of ``scan_en`` between shift and capture are
+not signed off.
+
+
+Timing models
+=============
+
+The four Liberty models describe the cell ``tsu`` at one corner and in one mode each, and each was written by
+OpenSTA's ``write_timing_model`` in a session of its own.
+They hold a setup and a hold arc from ``core_clk`` or ``ring_clk`` to every input that reaches a flop, a
+clock-to-output table over load for every output, the pin loads, and the clock tree paths of both clock pins.
+The unused ``fac_data[255:224]`` have no arc.
+``VDD`` and ``VSS`` are pg_pins.
+The models describe the block alone.
+The SDC's BUFx4 input drivers and 5 fF output loads are left out, and so are its OCV derates, so every arc is nominal
+at its corner and was found with an ideal edge at the pin.
+``scan_en`` and ``scan_mode`` are constant in both modes and have no arcs.
+The scan ports have arcs in both modes, because a scan flop checks its SI input whatever ``scan_en`` is, and
+``scan_in[8]`` and ``scan_out[8]`` belong to ``ring_clk``.
+The reset pins have a recovery arc in the functional models and none in shift, where they are held high.
+
+The setup and hold arcs expect the chip's timer to add the models' clock tree path to the clock's arrival at the pin,
+which OpenSTA does for a propagated clock only, so the chip must time the block with its clocks propagated.
+With an ideal clock the read-back of run 3 was off by exactly the clock tree paths (246.7 ps on the worst input setup
+at SS).
+Read back with propagated clocks, the models matched the flat database to 0.0 ps on every worst input setup, input
+hold and clock-to-output maximum, at SS and FF and in both modes.
+The clock-to-output minimum is built from the maximum path and came out up to 19.3 ps late at SS and 8.9 ps late at FF,
+so a hold check at a chip register fed by the block needs that much margin, or the flat netlist.
+
+The arcs are nominal, and the chip's own derates do not reproduce the block's internal OCV.
+With 5% OCV and an ideal edge, the flat block had -0.83 ps of hold slack at FF on ``fac_data[203]`` (19.92 ps nominal).
+The sign-off, with its BUFx4 drivers, met hold there, and the chip's own driver and wire delay cover it in the same
+way.
+No boundary path passes through an SRAM, so no arc rests on fakeram's view apart from the clock tree maximum.
+
+The constraint files are OpenSTA's resolved form of ``constraints/func.sdc`` and ``constraints/shift.sdc``, with both
+corners loaded.
+The lines ending in ``;# block`` are the clock-domain crossing bounds and hold exceptions between the block's own
+flops, and the 10% derate of the SRAM's typical-only view.
+They hold wherever the block is timed flat.
+The other lines (clocks, port budgets with their reference registers inside the block, drivers, loads, case analysis,
+the 5% derate and the reset pins' exceptions) describe the boundary, where the chip's constraints take over.
+A chip that times the block flat keeps the reset pins' 1 ns bound and dropped hold check as exceptions through the
+block's reset pins.
+
+
+What the views leave out
+========================
+
+- The SRAMs have no layout. ``fakeram_256x64`` is an abstract, its cell in the GDS is empty, and the real memory's
+  layout, LEF and timing must replace it before tape-out. Every SRAM figure is an estimate.
+- There is no transistor netlist for LVS. The ASAP7 kit has no LVS deck, and ``tsu_pg.v`` is the Verilog netlist with
+  supplies. Sign-off's LVS traced the GDS's metal and vias to the cells' pins.
+- The LEF has no antenna data (the kit has no antenna rules) and no obstructions on implant layers.
+- The models have no power, leakage or noise data and no slew dependence at the inputs. Capture mode has no model.
+- The SPEF is one RC corner for both timing corners.
+- No DEF is handed off.
+
+
+What is not signed off
+======================
+
+The block is not signed off.
+Run 3's sign-off ended OPEN, and these misses stand in ``signoff/pending``:
+
+- setup at SS in the functional mode, -29.4 ps on 35 of 20,963 endpoints (gather window head pointer to the retire
+  operand select);
+- the reset synchronizers' removal in shift (-100.6 ps at SS) and one shift hold path (-1.1 ps at FF), both from the
+  reset pins, which the current constraints hold high in shift;
+- core_clk skew of 176.3 ps at SS against 80 ps, a port-register spread of 53.1 ps against 50 ps, and 85.1 ps of clock
+  slew at TT on six pass-through credit flops against 60 ps;
+- 31 data pins over the 0.32 ns slew limit at SS, and no port buffer on ``scan_in[8]`` and ``scan_out[0..3]``.
+
+The README also lists the stage-2 pass-through flops, which spread toward the centre instead of the south-east
+column, and the hold buffers (4,882 in run 3), most of them for the SRAMs' hold at their inputs.
+The flow of the current commit adds the clock balance of run 4 and moves the ``ring_clk`` and reset pins, and it has
+not been routed or signed off yet.
+These views will be built again from its routed database, and the pin positions and clock figures above will change
+with it.
