@@ -50,12 +50,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each released through its own synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the pins drive the resets directly in shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["config_node.start_handshake.start_request", "config_node.start_handshake.core_acknowledge",
         "config_node.status_handshake.core_request", "config_node.status_handshake.ring_acknowledge"]
