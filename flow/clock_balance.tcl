@@ -6,7 +6,8 @@
 # chains that clocked them 145 ps after the flops' mean. Here every branch root
 # (a clock gate's clock pin, or an SRAM clock pin) is moved up its chain when
 # it is late, or given delay buffers when it is early, so that the mean
-# arrival of its sinks comes within a few ps of the median flop arrival.
+# arrival of its sinks comes within a few ps of the target, the 98th
+# percentile of the flop arrivals before the balance.
 # Arrivals are the slow corner's, with placement parasitics.
 
 set balance_tolerance 8.0
@@ -215,11 +216,11 @@ set balance_target [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]]
 puts [format "clock balance: %d flops from %.1f to %.1f ps, target %.1f ps (98th percentile), %d branch roots" \
   [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $balance_target [dict size $balance_groups]]
 
-# Late SRAMs and leaf buffers move up their chain, toward the median flop
-# arrival, and early roots get delay buffers up to the target. Only SRAMs and
-# leaf buffers move, since each takes one load to a net higher in the tree. A
-# tree buffer left with no load goes.
-set balance_median [lindex $sorted [expr {[llength $sorted] / 2}]]
+# Late roots (clock gates, SRAM buffers, leaf buffers) move up their chain,
+# and early roots get delay buffers, both toward the target. A move takes one
+# load to a net higher in the tree, and a tree buffer left with no load goes.
+# (Moves toward the median flop arrival overshot in run 6: the median before
+# the delay buffers lies far below the balanced tree.)
 
 proc balance_prune {net} {
   while {$net ne "NULL"} {
@@ -247,10 +248,10 @@ dict for {key entry} $balance_groups {
   lassign $entry root_iterm arrivals
   set root_arrival [balance_arrival [balance_pin_name $root_iterm]]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-  if {$mean > $balance_target + $balance_tolerance && ([dict exists $balance_srams $key] || [string match clock_leaf_* $key])} {
-    set wanted [expr {$root_arrival - ($mean - $balance_median)}]
+  if {$mean > $balance_target + $balance_tolerance} {
+    set wanted [expr {$root_arrival - ($mean - $balance_target)}]
     set best [$root_iterm getNet]
-    set best_error [expr {$mean - $balance_median}]
+    set best_error [expr {$mean - $balance_target}]
     set net $best
     for {set hops 0} {$hops < 20} {incr hops} {
       set inst [balance_driver $net]
@@ -314,4 +315,4 @@ if {[llength $buffer_plan]} {
   }
 }
 estimate_parasitics -placement
-puts "clock balance: $moved SRAM clock pins and leaf buffers moved up, $inserted buffers inserted"
+puts "clock balance: $moved roots moved up, $inserted buffers inserted"

@@ -78,3 +78,87 @@ The south band's layout and global-route congestion pictures of run 6a are ``doc
 Both pictures are of run 6a's database after the tree, drawn by ``flow/band_image.tcl`` over the south 34 um, the
 second with a global route of five congestion iterations in the drawing session (red is full).
 The west column's rows are solid red, the east column's less so, and the band between the columns is sparsely used.
+
+Global route (runs 6 and 6b)
+============================
+
+Run 6 placed the block with global placement free again and went through the tree and global route with the fixes
+above.
+Its global-routed database met setup with the margin and had no overflow, but ``scripts/clock_skew.sh`` read
+102.6 ps of core_clk skew at SS.
+The late leaf buffers of the ungated flops had moved up the tree toward the median flop arrival before the delay
+buffers, which lies far below the balanced tree, so the status settle counters and the pass-through credit flops
+arrived at 366 to 372 ps against a mean of 427.
+The route that had been started on it was stopped, the move was aimed at the balance target instead, and late clock
+gates were allowed to move up as well.
+Run 6b repeats the tree and global route of run 6's placed database with that change; no root was late enough at the
+tree step to move.
+
+.. code-block:: text
+
+   clock balance: 66 leaf buffers on spread leaf nets
+   clock balance: 10015 flops from 318.4 to 451.0 ps, target 439.6 ps (98th percentile), 188 branch roots
+   clock balance: 0 roots moved up, 236 buffers inserted
+   CLOCK SKEW FAIL slow: core_clk skew 91.1 ps over 10023 flop and SRAM clock pins, limit 80 ps, parasitics estimated
+   CLOCK SKEW PASS fast: core_clk skew 60.0 ps over 10023 flop and SRAM clock pins, limit 80 ps, parasitics estimated
+
+.. list-table:: Global-routed databases (flow estimates; skew and hold buffers by the project's scripts)
+   :header-rows: 1
+
+   * - figure
+     - run 5
+     - run 6
+     - run 6b
+   * - setup WNS / TNS (ps)
+     - +21.9 / 0
+     - +40.9 / 0
+     - +42.0 / 0
+   * - hold WNS (ps)
+     - +5.8
+     - +7.2
+     - +5.5
+   * - overflow
+     - 0
+     - 0
+     - 0
+   * - core_clk skew, SS / FF (ps)
+     - 48.1 / 38.9
+     - 102.6 / 63.8
+     - 91.1 / 60.0
+   * - flop arrivals at SS, min to max (ps)
+     - not kept
+     - 366.4 to 469.0
+     - 377.8 to 469.0
+   * - worst clock slew at TT, placement parasitics (ps)
+     - 87.9
+     - not read
+     - 28.2
+   * - standard cells with taps
+     - 67,061
+     - 68,358
+     - 68,358
+   * - hold buffers: SRAM / scan / crossing / pass-through / input port / func
+     - 10 / 696 / 0 / 786 / 1,780 / 1,707
+     - 9 / 745 / 0 / 1,103 / 1,836 / 2,322
+     - 9 / 740 / 0 / 1,105 / 1,839 / 2,322
+   * - hold buffers, all
+     - 4,979
+     - 6,015
+     - 6,015
+
+The skew of run 6b misses at SS from both ends.
+The latest flops are the retire registers of the gather window (``gather.retire_value``, ``retire_operand``) and the
+pass-through's stage-2 data at 468 to 469 ps, whose branches sat at the target after the tree step and came out
+about 20 ps later with global-route parasitics, which the balance does not see.
+The earliest are ungated configuration-node flops at 378 ps.
+A trial of the same tree on run 5's placed database (same flow, placement of run 5) read 64.6 ps at SS and 47.5 ps at
+FF after the tree step, so the new placement accounts for part of the rise.
+
+Hold buffers rose by about 1,000 over run 5, in the pass-through (+317) and ordinary func (+615) classes.
+The same tree and margins on run 5's placed database gave 5,001, so the rise comes with run 6's placement, where the
+resizer now sizes the scan flops up (faster clock-to-output) and repairs to the 15% slew margin.
+The input-port class, the largest, stays at about 1,800: it follows from the 0 ps hold budget of the ports against
+the mean clock arrival and was not changed.
+
+Run 6b was routed as it stood, since one route with its sign-off was all the session's time allowed; the skew miss
+stays open with its figure.

@@ -101,3 +101,43 @@ Cells count standard cells with taps, without the eight SRAMs.
      - not run
      - 26,945
      - 68,099
+   * - 5 (`record <005-rebuild-and-margins.rst>`__)
+     - 119445e
+     - global route, after repair, flow of 4d8f8fb
+     - +21.9
+     - 0
+     - +5.8
+     - 0
+     - not run
+     - 26,945
+     - 67,061
+   * - 6a (`record <006-closure.rst>`__)
+     - 119445e
+     - clock tree, after repair, pass-through columns fixed (stopped in global route with overflow)
+     - +41.0
+     - 0
+     - +1.8
+     - 887 gcells after 15 extra iterations
+     - not run
+     - 26,945
+     - not read
+   * - 6 (`record <006-closure.rst>`__)
+     - 119445e
+     - global route, after repair (route stopped: skew 102.6 ps at SS)
+     - +40.9
+     - 0
+     - +7.2
+     - 0
+     - not run
+     - 26,945
+     - 68,358
+   * - 6b (`record <006-closure.rst>`__)
+     - 119445e
+     - global route, after repair, tree of run 6 with the target-aimed moves
+     - +42.0
+     - 0
+     - +5.5
+     - 0
+     - not run
+     - 26,945
+     - 68,358
