@@ -100,8 +100,13 @@ They are status data and no watched port, so the check passes.
 Not checked: the netlists after scan insertion and the final one, the SRAM (a behavioural model whose own `if` on
 its pins can hide an unknown, so the testbench watches the pins instead), cell delays, scan_mode or scan_en high, and
 any state but the idle one after reset, in which four one-bit data registers qualified by a reset valid stay unknown.
-The skew script's bad input is built on run 2's tree, which fails already, so it has not yet turned a passing
-database into a failing one; the script's passing branch was seen only on run 4's global-routed database.
+The skew script's bad input turned a passing database into a failing one once, on run 5's tree: run 5's
+`4_cts.odb` read 47.1 ps at SS and 34.6 ps at FF (pass), and the same database with six buffers ahead of one SRAM
+read 177.6 and 93.9 ps (fail). `make bad-inputs` builds the bad case on the current run's tree, which passes or fails
+on its own.
+The view scripts (`scripts/views.sh`) stop on a register without a clock arrival, an M9 shape outside the supply pins
+and a library without the clock gate's condition; each was seen to stop once on a bad input made by hand, and those
+inputs are not kept in `tests/cases/`.
 
 ## Tests
 
