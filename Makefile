@@ -108,9 +108,11 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_ARGS="$(ROUTE_ARGS)" do-5_2_route do-5_3_fillcell
 
 # Routed-database ECO, which writes the routed database that the final stage reads
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(INPUTS)/flow/eco.tcl
-	rm -f $@
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(INPUTS)/flow/eco.tcl $(INPUTS)/flow/eco_apply.tcl
+	rm -f $@ $(RESULTS)/5_4_eco_swaps.txt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(INPUTS)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $(RESULTS)/5_4_eco_swaps.txt
+	$(ORFS) RUN_SCRIPT=$(INPUTS)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply run
 	test -f $@
 	$(ORFS) do-5_route.sdc
 

@@ -31,6 +31,13 @@ write_spef $eco_spef
 read_spef $eco_spef
 eco_report "before repair"
 
+# A block that meets setup passes through as routed
+if {[sta::worst_slack -max] >= 0} {
+  puts "ECO: no setup miss, database unchanged"
+  close [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+  exit
+}
+
 # Cells and connections before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -72,4 +79,15 @@ if {[llength [$block getInsts]] != [dict size $before]} {
 puts "ECO: $swapped cells swapped to another threshold voltage"
 
 eco_report "after repair"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# The swaps go to a fresh copy of the routed database
+# extract_parasitics drops the wires' patches from the database in memory, so
+# this session's database is not written; flow/eco_apply.tcl applies the list.
+set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [lindex [dict get $before [$inst getName]] 0]} {
+    puts $swaps [list [$inst getName] $master]
+  }
+}
+close $swaps

@@ -162,3 +162,59 @@ the mean clock arrival and was not changed.
 
 Run 6b was routed as it stood, since one route with its sign-off was all the session's time allowed; the skew miss
 stays open with its figure.
+
+Detailed routing (run 6b)
+=========================
+
+``make final`` routed run 6b's global-routed database at the pinned 12 threads.
+The router converged after its fifth pass with no marker left, in 2 h 10 min (run 3: 3 h 48 min at 8 threads, with
+two markers kept to the end).
+Its peak was 26.0 GB, against 24.2 GB at 8 threads in run 3, so 12 threads fit the machine's 47 GB with room for
+sign-off work beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers after it, run 6b
+     - elapsed, run 6b (min)
+     - markers after it, run 3
+     - elapsed, run 3 (min)
+   * - 0
+     - 24,955
+     - 33
+     - 25,443
+     - 48
+   * - 1
+     - 3,966
+     - 46
+     - 4,236
+     - 59
+   * - 2
+     - 3,124
+     - 32
+     - 3,161
+     - 47
+   * - 3
+     - 110
+     - 15
+     - 107
+     - 24
+   * - 4
+     - 0
+     - 4
+     - 4
+     - 4
+   * - 5 to 64
+     - not run
+     - 0
+     - 2 to 3
+     - 46
+
+The first pass's markers, from the router's own table, lie on M2 and M3 above all (M2: 6,438 end-of-line keep-out,
+4,212 recheck, 2,487 short, 1,279 end-of-line, 692 spacing; M3: 2,573 recheck, 1,256 spacing, 963 keep-out), as in
+run 3, so their cause is the pin access of the dense standard-cell rows and not one region.
+The per-pass reports that ``-drc_report_iter_step 1`` asks for were not written (only the last pass's, empty), so the
+markers could not be placed by region with ``scripts/drc_markers.py``; that breakdown is not done.
+The time saved against run 3 comes from the 12 threads and from the 60 passes that run 3 spent on the two clock-pin
+markers, which the pin move of run 4's commit removed.

@@ -75,10 +75,10 @@ max = 136.081
 
 [[crossing]]
 scheme = "other"
-from = ["config_node.ring_node.ring_out_data[30]"]
+from = ["config_node.ring_node.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "scan_out[8] is the last ring_clk flop of chain 8 and carries no data in func, where scan_en is held low"
+reason = "scan_out[8] comes from the last ring_clk flop of chain 8, which the stitcher picks among the ring node's flops by placement, and carries no data in func, where scan_en is held low"
 
 # Power
 
