@@ -218,3 +218,105 @@ The per-pass reports that ``-drc_report_iter_step 1`` asks for were not written 
 markers could not be placed by region with ``scripts/drc_markers.py``; that breakdown is not done.
 The time saved against run 3 comes from the 12 threads and from the 60 passes that run 3 spent on the two clock-pin
 markers, which the pin move of run 4's commit removed.
+
+Routed-database ECO
+===================
+
+``flow/eco.tcl`` runs between routing and the final stage.
+It extracts the routed block with OpenRCX, times it, and repairs setup by threshold-voltage swaps only, whose cells
+keep their outline and pins, then checks that every cell kept its name, connections and outline.
+``flow/eco_apply.tcl`` applies the swap list to a fresh copy of the routed database.
+
+Three trials on run 3's routed block (the only one with setup misses) shaped it.
+
+- A first version added and resized cells, legalized them with the rest locked and ran ``detailed_route``
+  again: the router took up every net and reported 928,936 markers at 30% of its first pass at 3 threads, and was
+  stopped. Its estimate after repair was +5.5 ps with 20 resized cells.
+- ``repair_timing -match_cell_footprint`` sized an OR3x1 to an OR3x2, which the kit gives the same footprint, and the
+  outline check stopped the run.
+- ``repair_timing -sequence vt_swap`` took the worst setup slack from -29.39 to +7.84 ps with 24 swaps, timed on the
+  extracted parasitics, which the swaps do not change.
+
+On run 6b the ECO found no setup miss (+30.63 ps before repair, -10.76 ps hold with both corners in one session).
+Its first version wrote the database from the session that had run the extraction, and sign-off then found 22,052
+M2 minimum-area markers, 19,892 V1 enclosure markers and three M2 wires missing from the GDS: extraction drops the
+wires' patches from the database in memory.
+The database now passes through untouched when nothing is to be repaired, and swaps go to a fresh copy, so no
+extracted session writes a database.
+The swap list's quoting of escaped names was mended after run 6b, whose list was empty, and the fixed version was
+seen to apply the 24 swaps of run 3's trial.
+
+Sign-off of run 6b
+==================
+
+``signoff run signoff/tsu.toml -j 13 --record`` on run 6b's final database took about 25 minutes.
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        37 of 39 items passed
+           fail hold/func/FF: -0.005762 ns (at least 0), store.write_data_q[45]$_DFF_P_/QN to
+                store.sram.buf0_bank2/wd_in[45]; 4 of 20960 endpoints miss, by 0.0106 ns in all
+           fail hold/shift/FF: -0.005762 ns (at least 0), ... 4 of 20932 endpoints miss
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   figures: ... power_mw=68.088 period_ns=1 setup_slack_ns=0.030629 hold_slack_ns=-0.005762 ...
+
+.. list-table:: Sign-off figures, run 3 against run 6b (extracted)
+   :header-rows: 1
+
+   * - figure
+     - run 3
+     - run 6b
+   * - setup WNS at SS, func (ps)
+     - -29.4
+     - +30.6
+   * - hold WNS at FF, func / shift (ps)
+     - +2.6 / -1.1
+     - -5.8 / -5.8
+   * - removal in shift (ps)
+     - -100.6
+     - not timed (pins held high)
+   * - data pins over the slew limit
+     - 31
+     - 0
+   * - scan ports without a buffer
+     - 5
+     - 0
+   * - clock slew at TT, worst (ps)
+     - 85.1
+     - 53.6
+   * - port-register spread (ps)
+     - 53.1
+     - 38.8
+   * - core_clk skew at SS / FF, ``scripts/clock_skew.sh`` (ps)
+     - 176.3 / 155.6
+     - 89.2 / 52.9
+   * - power on the workload (mW)
+     - 67.3
+     - 68.1
+   * - IR drop
+     - 0.66%
+     - 0.60%
+   * - placed cells
+     - 65,725
+     - 66,294
+
+Hold at FF lost 11 ps against global route on these four SRAM write-data inputs (+5.5 ps at global route, -5.8 ps
+extracted), more than the 10 ps margin drawn from run 3's correlation, and the ECO cannot add the buffers they need.
+
+Own checks on the same database (``make own-checks``): four-state on the RTL and on the netlist, window gates,
+SLVT share (4.93%), layout (15 of 15), bad inputs and scan shift through all nine chains pass; the skew script fails:
+
+.. code-block:: text
+
+   CLOCK SKEW FAIL slow: core_clk skew 89.2 ps over 10023 flop and SRAM clock pins, limit 80 ps, parasitics extracted
+   CLOCK SKEW PASS fast: core_clk skew 52.9 ps over 10023 flop and SRAM clock pins, limit 80 ps, parasitics extracted
+
+A first sign-off of run 6b, on the database that the first ECO version had written after extraction, failed routing
+(22,052 M2 minimum-area markers and others), DRC (19,892 V1 enclosure markers), LVS (three M2 wires missing from the
+GDS) and crossings (the chain-8 exit flop had changed from ``ring_out_data[30]`` to ``ring_out_data[17]``); the
+second one above runs on the untouched routed database with the crossing entry named by the ring node's flops.

@@ -141,3 +141,13 @@ Cells count standard cells with taps, without the eight SRAMs.
      - not run
      - 26,945
      - 68,358
+   * - 6b
+     - 119445e
+     - detailed route (5 passes, 0 markers), ECO (no setup miss), GDS, whole sign-off run (extracted)
+     - +30.6
+     - 0
+     - -5.8 (func and shift, FF)
+     - 0
+     - clean (sign-off routing, DRC on sampled windows, LVS by tracing)
+     - 26,945
+     - 66,294 placed (68,358 with taps at global route)

@@ -8,44 +8,65 @@ It also carries the stream fetcher's 512-bit bus and its credit return across th
 is configured over the chip's 40-bit configuration ring.
 The block is hardened flat in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Routed block, run 3](doc/images/routed.png)
+![Routed block, run 6b](doc/images/routed.png)
 
-The picture is the final database of run 3 (`runs/003-route-and-signoff.rst`), drawn by `flow/layout_image.tcl`: the
-SRAM row along the north edge with each bank's pair around its channel, the logic below it, and the pass-through band
-with its wires on M4 and M6 along the south edge.
+The picture is the final database of run 6b (`runs/006-closure.rst`), drawn by `flow/layout_image.tcl`: the SRAM row
+along the north edge with each bank's pair around its channel, the logic below it, and the pass-through band with its
+wires on M4 and M6 along the south edge.
 
-**The block is not signed off.** Run 3 took the full-size design through detailed routing and GDS, and `make signoff`
-ran end to end on it. The sign-off run ends OPEN, with setup at SS 29.4 ps short, the reset synchronizers' removal
-in shift 100.6 ps short, port-register spread, clock slew and data slew over their limits, and the project's own
-skew script at 176.3 ps against 80. Every miss stands in `signoff/pending` with its figure.
-The flow of the current commit adds the clock balance of run 4 (`runs/004-clock-balance.rst`) and moves the `ring_clk`
-pin, so `make signoff` from a clean checkout now rebuilds a block that has not been routed or measured yet.
+**The block is not signed off.** Run 6b rebuilt it with the closure fixes of `runs/006-closure.rst`, routed it
+without a marker and ran `signoff run signoff/tsu.toml` and the own checks on it.
+Setup at SS, data slew, port buffers, clock slew, port-register spread and the reset removal in shift now pass.
+Hold at FF misses by 5.8 ps on four SRAM write-data inputs, and the project's skew script reads 89.2 ps at SS
+against 80.
+The sign-off run ends `SIGNOFF OPEN tsu (not signed off): 27 passed; open: slack`, with routing, DRC, LVS, clocks,
+electrical, crossings, power, IR drop, equivalence, gate-level simulation, coverage and mutants passing.
+Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup −29.4 ps at SS in func (35 of 20,963 endpoints, gather operand select), extracted, by `signoff` | run 3, ca2445f |
-| hold at FF | met, 8 ps uncertainty | func met; shift −1.1 ps (one endpoint); reset synchronizer removal in shift −100.6 ps at SS | run 3, ca2445f |
-| sustained throughput | at least 0.75 rows per cycle on the workload | 0.985 (FIGURE rows_per_cycle, 8,315 cycles) | bench `+test=workload` in run 3's sign-off, ca2445f |
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup +30.6 ps at SS in func, extracted, by `signoff` | run 6b, fd12d6f |
+| hold at FF | met, 8 ps uncertainty | −5.8 ps in func and in shift (4 of 20,960 endpoints, `store.write_data_q` to SRAM `wd_in`); reset removal in shift no longer timed (pins held high by the scan protocol) | run 6b, fd12d6f |
+| sustained throughput | at least 0.75 rows per cycle on the workload | 0.985 (FIGURE rows_per_cycle, 8,315 cycles) | bench `+test=workload` in run 6b's sign-off |
 | one row per cycle on distinct banks | 1.0 | 1.000 beats per cycle over the middle half of the sweep (beats 128 to 384 in 256 cycles) | bench `+test=conflicts` in run 3's sign-off, ca2445f |
 | operand arrival | at most six cycles after the beat | five cycles by construction (pipeline table in the specification) | not measured by any run |
-| starting utilization | 53% | 52.8% at the floorplan (`make layout-check`); 56.7% in the final flow report | run 3, ca2445f |
-| outline | 3:2, wider than tall | die 204.444 x 136.08 um, core 201.204 x 133.92 um, frozen | run 3, ca2445f |
-| size | about 65,000 placed cells (corrected from 50,000), ROWS_IN_FLIGHT 4 | 57,398 at synthesis (`signoff` size), 65,725 standard cells in the final database, taps and fill left out | run 3, ca2445f |
-| SLVT share | at most 35% of cells | 4.95% (`make slvt-share`) | run 3, ca2445f |
-| routing layers | signals M1 to M7, M8 and M9 for power | `signoff` routing passed with signals on M7 and below | run 3, ca2445f |
-| static IR drop | within 2% per rail, SRAMs at 2.0 mW | 0.66% (4.65 mV), each rail fed over its 19 M9 pin shapes | run 3, ca2445f |
-| power | no target | 67.3 mW on the workload, extracted | run 3, ca2445f |
-| clock skew | within 80 ps on core_clk, SRAMs included | 176.3 ps at SS, 155.6 ps at FF (`make skew`, extracted); 64.5 / 46.3 ps at global route with the balance of run 4 | run 3 at ca2445f; run 4 with the flow of b0137ee |
-| pass-through | exactly two stages each way | checked by every bench run (`tsu_tb_pass_through_check`), passing on the RTL and both netlists | run 3's sign-off, ca2445f |
-| scan | 9 chains, 0 to 7 within 10% | 1,251 to 1,252 flops on chains 0 to 7, 82 on chain 8, all nine shift (`scripts/scan_shift.sh`) | run 3, ca2445f |
-| coverage | 90% of lines and branches | 99.7% lines (619 of 621), 96.3% branches (236 of 245), also in CI | run 3's sign-off, ca2445f |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 caught (one more proved equivalent), 19 of 20 in control | run 3's sign-off, ca2445f |
+| starting utilization | 53% | 52.8% at the floorplan (`make layout-check`); 57.0% in the final database (`signoff`) | run 6b, fd12d6f |
+| outline | 3:2, wider than tall | die 204.444 x 136.08 um (27,820.7 um2), core 201.204 x 133.92 um, frozen | run 6b, fd12d6f |
+| size | about 65,000 placed cells (corrected from 50,000), ROWS_IN_FLIGHT 4 | 57,398 at synthesis, 66,294 placed cells in the final database (`signoff`) | run 6b, fd12d6f |
+| SLVT share | at most 35% of cells | 4.93% of 66,294 standard cells (`make slvt-share`) | run 6b, fd12d6f |
+| routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7 (516,025 um of wire) | run 6b, fd12d6f |
+| static IR drop | within 2% per rail, SRAMs at 2.0 mW | 0.60% (4.2 mV), each rail fed over its 19 M9 pin shapes | run 6b, fd12d6f |
+| power | no target | 68.1 mW on the workload, extracted | run 6b, fd12d6f |
+| clock skew | within 80 ps on core_clk, SRAMs included | 89.2 ps at SS, 52.9 ps at FF (`make skew`, extracted; run 3: 176.3 / 155.6) | run 6b, fd12d6f |
+| clock slew and port-register spread | 60 ps at TT; 50 ps | 53.6 ps; 38.8 ps (`signoff` clocks) | run 6b, fd12d6f |
+| pass-through | exactly two stages each way | checked by every bench run (`tsu_tb_pass_through_check`), passing on the RTL and both netlists | run 6b's sign-off |
+| scan | 9 chains, 0 to 7 within 10% | 1,251 to 1,252 flops on chains 0 to 7, 82 on chain 8, all nine shift on the final netlist (`scripts/scan_shift.sh`) | run 6b, fd12d6f |
+| coverage | 90% of lines and branches | 99.7% lines, 96.3% branches, also in CI | run 6b's sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 caught, 19 of 20 in control | run 6b's sign-off |
 
-Figures of run 3 are from `signoff run signoff/tsu.toml` on the routed database (extracted parasitics) unless a
-project script is named.
+Figures of run 6b are from `signoff run signoff/tsu.toml --record` on the routed database (extracted parasitics)
+unless a project script is named, and `runs/signoff.csv` holds the recorded ones.
 The SRAM timing and power rest on fakeram's typical-only view, so every SRAM path figure is an estimate.
+
+## Release 1.0
+
+Release 1.0 is commit RELEASE_COMMIT, and **1.0 is not signed off**.
+Its figures come from run 6b (`runs/006-closure.rst`): the flow of this commit built the block from placement on in
+this checkout (synthesis and floorplan of the same RTL and settings were reused), `signoff run signoff/tsu.toml
+--record` judged it, and `make own-checks` and `make views` ran on its final database.
+`make signoff` from a clean checkout with an empty build folder was not run for the release, and
+`signoff run --release` was not run, since items are open.
+The verdict was `SIGNOFF OPEN tsu (not signed off): 27 passed; open: slack`, and the own skew script failed.
+The misses, each in `signoff/pending`:
+
+- hold at FF, −5.8 ps in func and in shift on four SRAM write-data inputs;
+- clock skew, 89.2 ps at SS against 80 (own script), 52.9 ps at FF.
+
+The targets table above is that run's.
+`make views` built the hand-off views from run 6b's final database and read each back; the committed read-back record
+(`runs/views-readback-run3.rst`) and the figures of `doc/integration.rst` are still those of run 3.
 
 ## RTL freeze
 
@@ -56,26 +77,30 @@ The die size is a goal in `signoff/tsu.toml`, so every sign-off run checks it.
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst`), the reference model
-and its cases, the full-size RTL (frozen), the self-checking bench (ten runs, passing on the RTL and on both netlists
-from random and all-ones starts), coverage in CI, mutants, the constraints for `func` and `shift`, and the flow to
-GDS. In run 3's sign-off run, equivalence, the RTL match, placement, macros, grid, routing, DRC, LVS, power, IR drop,
-corners, parasitics, constraints and exceptions pass. The own checks for four-state reset, scan shift, SLVT share and
-layout pass, and each was seen to fail on its bad input.
+and its cases, the full-size RTL (frozen), the self-checking bench (ten runs, passing on the RTL and on both netlists),
+coverage in CI, mutants, the constraints for `func` and `shift`, and the flow to GDS with a routed-database ECO stage
+(`flow/eco.tcl`, threshold-voltage swaps on extracted parasitics; run 6b met setup without it).
+The closure fixes of run 6 took setup at SS from −29.4 to +30.6 ps, removed the 31 data-slew and five port-buffer
+misses, the clock slew and port-register spread misses and the reset removal in shift, and took the extracted skew
+from 176.3 to 89.2 ps at SS.
+The own checks for four-state reset (RTL and netlist), window-entry clock gates, scan shift, SLVT share and layout
+pass, and each was seen to fail on its bad input.
+The hand-off views (`make views`) and the chip integration notes (`doc/integration.rst`) exist; their read-back record
+is on run 3's database.
 
 Open, each with its figure in `signoff/pending`:
 
-- setup at SS, 29.4 ps short on 35 endpoints from the gather window's head pointer into its retire operand select;
-- removal of the reset synchronizers' asynchronous flops in shift (−100.6 ps at SS), where `core_rst_n` arrives with
-  no delay against a clock that is 360 ps late, and one shift hold endpoint at −1.1 ps;
-- clock skew of 176.3 ps over the core_clk flops and SRAMs (own script), and from the same tree a port-register spread
-  of 53.1 ps against 50 and 85 ps of clock slew on six pass-through credit flops.
-  `flow/clock_balance.tcl` (run 4) brings the skew to 64.5 ps at global route, but the routed block of run 3 does
-  not have it;
-- 31 data pins over the 0.32 ns slew limit at SS, and five scan ports without a port buffer;
-- the pass-through flops of stage 2, which spread toward the centre instead of the south-east column (a placement
-  region made the global placer diverge);
-- 5,542 hold buffers after the balanced tree of run 4 (4,882 in run 3), most of them for the SRAMs' hold at their
-  inputs.
+- hold at FF, 5.8 ps short on four SRAM write-data inputs. The ECO repairs setup only: a trial of an ECO that adds
+  cells rerouted every net (928,936 markers at 30% of the router's first pass), so no hold buffer can go into the
+  routed block yet;
+- clock skew of 89.2 ps at SS (52.9 at FF) against 80, after three attempts (`runs/006-closure.rst`);
+- the pass-through stage columns: fixing the stage flops in two edge columns overflowed global route at the west
+  column (run 6a, pictures in `doc/images/band_run6a.png` and `band_congestion_run6a.png`), so global placement
+  places them freely, and the specification's band plan undercounts the input-side wires;
+- 6,015 hold buffers in run 6b (4,979 in run 5), with the input ports (1,839), whose hold budget is 0 ps against the
+  mean clock arrival, as the largest class; no class was fixed at its cause;
+- the router's first-pass markers (24,955) were counted by rule and layer from its log but not placed by region,
+  since the per-pass reports were not written.
 
 The one surviving mutant of the sign-off draw (`!complete_q` stuck at 1 in the flag-gate enable of
 `tsu_window_entry`, which only reloads flags with the values they hold) changes no port, so the sign-off bench, which
