@@ -52,7 +52,7 @@ The SRAM timing and power rest on fakeram's typical-only view, so every SRAM pat
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT, and **1.0 is not signed off**.
+Release 1.0 is commit 8dde1f3 (tagged v1.0), and **1.0 is not signed off**.
 Its figures come from run 6b (`runs/006-closure.rst`): the flow of this commit built the block from placement on in
 this checkout (synthesis and floorplan of the same RTL and settings were reused), `signoff run signoff/tsu.toml
 --record` judged it, and `make own-checks` and `make views` ran on its final database.
@@ -65,8 +65,8 @@ The misses, each in `signoff/pending`:
 - clock skew, 89.2 ps at SS against 80 (own script), 52.9 ps at FF.
 
 The targets table above is that run's.
-`make views` built the hand-off views from run 6b's final database and read each back; the committed read-back record
-(`runs/views-readback-run3.rst`) and the figures of `doc/integration.rst` are still those of run 3.
+`make views` built the hand-off views from run 6b's final database and read each back
+(`runs/views-readback-run6b.rst`); the figures of `doc/integration.rst` are still those of run 3.
 
 ## RTL freeze
 
