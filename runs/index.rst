@@ -151,3 +151,13 @@ Cells count standard cells with taps, without the eight SRAMs.
      - clean (sign-off routing, DRC on sampled windows, LVS by tracing)
      - 26,945
      - 66,294 placed (68,358 with taps at global route)
+   * - 6 trial (`record <006-closure.rst>`__)
+     - 119445e
+     - tree and global route of run 5's placed database with run 6's tree and margins (judged only)
+     - +28.9
+     - 0
+     - +6.6
+     - 0
+     - not run
+     - 26,945
+     - 67,212

@@ -29,7 +29,7 @@ Every miss stands in `signoff/pending` with its figure.
 |---|---|---|---|
 | clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup +30.6 ps at SS in func, extracted, by `signoff` | run 6b, fd12d6f |
 | hold at FF | met, 8 ps uncertainty | −5.8 ps in func and in shift (4 of 20,960 endpoints, `store.write_data_q` to SRAM `wd_in`); reset removal in shift no longer timed (pins held high by the scan protocol) | run 6b, fd12d6f |
-| sustained throughput | at least 0.75 rows per cycle on the workload | 0.985 (FIGURE rows_per_cycle, 8,315 cycles) | bench `+test=workload` in run 6b's sign-off |
+| sustained throughput | at least 0.75 rows per cycle on the workload | 0.985 (FIGURE rows_per_cycle, 8,315 cycles) | bench `+test=workload` in run 6b's sign-off, fd12d6f |
 | one row per cycle on distinct banks | 1.0 | 1.000 beats per cycle over the middle half of the sweep (beats 128 to 384 in 256 cycles) | bench `+test=conflicts` in run 3's sign-off, ca2445f |
 | operand arrival | at most six cycles after the beat | five cycles by construction (pipeline table in the specification) | not measured by any run |
 | starting utilization | 53% | 52.8% at the floorplan (`make layout-check`); 57.0% in the final database (`signoff`) | run 6b, fd12d6f |
@@ -41,10 +41,10 @@ Every miss stands in `signoff/pending` with its figure.
 | power | no target | 68.1 mW on the workload, extracted | run 6b, fd12d6f |
 | clock skew | within 80 ps on core_clk, SRAMs included | 89.2 ps at SS, 52.9 ps at FF (`make skew`, extracted; run 3: 176.3 / 155.6) | run 6b, fd12d6f |
 | clock slew and port-register spread | 60 ps at TT; 50 ps | 53.6 ps; 38.8 ps (`signoff` clocks) | run 6b, fd12d6f |
-| pass-through | exactly two stages each way | checked by every bench run (`tsu_tb_pass_through_check`), passing on the RTL and both netlists | run 6b's sign-off |
+| pass-through | exactly two stages each way | checked by every bench run (`tsu_tb_pass_through_check`), passing on the RTL and both netlists | run 6b's sign-off, fd12d6f |
 | scan | 9 chains, 0 to 7 within 10% | 1,251 to 1,252 flops on chains 0 to 7, 82 on chain 8, all nine shift on the final netlist (`scripts/scan_shift.sh`) | run 6b, fd12d6f |
-| coverage | 90% of lines and branches | 99.7% lines, 96.3% branches, also in CI | run 6b's sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 caught, 19 of 20 in control | run 6b's sign-off |
+| coverage | 90% of lines and branches | 99.7% lines, 96.3% branches, also in CI | run 6b's sign-off, fd12d6f |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 caught, 19 of 20 in control | run 6b's sign-off, fd12d6f |
 
 Figures of run 6b are from `signoff run signoff/tsu.toml --record` on the routed database (extracted parasitics)
 unless a project script is named, and `runs/signoff.csv` holds the recorded ones.
@@ -53,8 +53,9 @@ The SRAM timing and power rest on fakeram's typical-only view, so every SRAM pat
 ## Release 1.0
 
 Release 1.0 is commit 8dde1f3 (tagged v1.0), and **1.0 is not signed off**.
-Its figures come from run 6b (`runs/006-closure.rst`): the flow of this commit built the block from placement on in
-this checkout (synthesis and floorplan of the same RTL and settings were reused), `signoff run signoff/tsu.toml
+Its figures come from run 6b (`runs/006-closure.rst`): the flow of commit fd12d6f built the block from placement on in
+this checkout (synthesis and floorplan of the same RTL and settings were reused; the release commit differs from it only in
+documents and in the quoting of the ECO's swap list, which was empty in run 6b), `signoff run signoff/tsu.toml
 --record` judged it, and `make own-checks` and `make views` ran on its final database.
 `make signoff` from a clean checkout with an empty build folder was not run for the release, and
 `signoff run --release` was not run, since items are open.
@@ -85,10 +86,12 @@ misses, the clock slew and port-register spread misses and the reset removal in 
 from 176.3 to 89.2 ps at SS.
 The own checks for four-state reset (RTL and netlist), window-entry clock gates, scan shift, SLVT share and layout
 pass, and each was seen to fail on its bad input.
-The hand-off views (`make views`) and the chip integration notes (`doc/integration.rst`) exist; their read-back record
-is on run 3's database.
+The hand-off views (`make views`) and the chip integration notes (`doc/integration.rst`) exist; the views were read
+back on run 3's and on run 6b's databases, and the integration notes' figures are run 3's.
 
-Open, each with its figure in `signoff/pending`:
+No testbench run fails, so there is no `tb/pending`.
+
+Open (the first two with their figures in `signoff/pending`; the others have no check and are listed here only):
 
 - hold at FF, 5.8 ps short on four SRAM write-data inputs. The ECO repairs setup only: a trial of an ECO that adds
   cells rerouted every net (928,936 markers at 30% of the router's first pass), so no hold buffer can go into the
