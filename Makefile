@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(INPUTS)/flow/config.mk INPUTS=$(INPUTS) \
 	WORK_HOME=$(BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts global-route route final image routed-image check-floorplan early bench function model four-state four-state-netlist window-gates scan-shift skew slvt-share layout-check bad-inputs own-checks ci inputs signoff views clean
+.PHONY: all synth floorplan place cts global-route route final image routed-image check-floorplan early bench function model four-state four-state-netlist window-gates operand-arrival scan-shift skew slvt-share layout-check bad-inputs own-checks ci inputs signoff views clean
 
 all: place
 
@@ -89,14 +89,17 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(INPUTS)/flow/resize_pre.tc
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(INPUTS)/flow/cts_pre.tcl $(INPUTS)/flow/cts_post.tcl \
-  $(INPUTS)/flow/clock_balance.tcl $(INPUTS)/flow/scan_drive.tcl
+  $(INPUTS)/flow/clock_balance.tcl $(INPUTS)/flow/clock_procs.tcl $(INPUTS)/flow/scan_drive.tcl \
+  $(INPUTS)/flow/hold_margins.tcl
 	$(ORFS) do-4_1_cts do-4_cts
 
 cts: inputs
 	$(MAKE) --no-print-directory $(RESULTS)/4_cts.odb
 
 # Routing
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(INPUTS)/flow/grt_pre.tcl $(INPUTS)/flow/scan_drive.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(INPUTS)/flow/grt_pre.tcl $(INPUTS)/flow/grt_post.tcl \
+  $(INPUTS)/flow/scan_drive.tcl $(INPUTS)/flow/clock_rebalance.tcl $(INPUTS)/flow/clock_procs.tcl \
+  $(INPUTS)/flow/hold_margins.tcl
 	$(ORFS) do-5_1_grt
 
 # Detailed routing runs at a pinned thread count, so that it repeats exactly,
@@ -107,13 +110,18 @@ ROUTE_ARGS := -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_ARGS="$(ROUTE_ARGS)" do-5_2_route do-5_3_fillcell
 
-# Routed-database ECO, which writes the routed database that the final stage reads
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(INPUTS)/flow/eco.tcl $(INPUTS)/flow/eco_apply.tcl
-	rm -f $@ $(RESULTS)/5_4_eco_swaps.txt
+# Routed-database ECO, which writes the routed database that the final stage
+# reads: analysis and repair on extracted parasitics, the patch on a fresh
+# copy with only the changed nets rerouted, then extraction and timing again
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(INPUTS)/flow/eco.tcl $(INPUTS)/flow/eco_apply.tcl \
+  $(INPUTS)/flow/eco_check.tcl
+	rm -f $@ $(RESULTS)/5_4_eco_patch.txt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(INPUTS)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	test -f $(RESULTS)/5_4_eco_swaps.txt
-	$(ORFS) RUN_SCRIPT=$(INPUTS)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply run
+	test -f $(RESULTS)/5_4_eco_patch.txt
+	TSU_ECO_ROUTE_ARGS="$(ROUTE_ARGS)" $(ORFS) NUM_CORES=$(ROUTE_CORES) \
+	  RUN_SCRIPT=$(INPUTS)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply run
 	test -f $@
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(INPUTS)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_6_eco_check run
 	$(ORFS) do-5_route.sdc
 
 global-route: inputs
@@ -175,6 +183,10 @@ four-state:
 window-gates:
 	tb/window_gates.sh rtl $(BUILD)/window_gates
 
+# Operand arrival after the row's beat pair against the specification's limit, in every bench run
+operand-arrival:
+	tb/operand_arrival.sh rtl $(BUILD)/operand_arrival
+
 # The same check on the synthesized netlist, where an unknown select propagates
 four-state-netlist: synth
 	FLOW_HOME=$(FLOW_HOME) scripts/four_state.sh --netlist $(BUILD)/synth.v
@@ -185,39 +197,70 @@ scan-shift: global-route
 	scripts/scan_shift.sh --broken $(RESULTS)/5_1_grt.odb $(RESULTS)/scan_chains.txt
 
 # Own checks on the final layout
-skew: final
+# They depend on the files they read and not on the stage targets, which copy
+# the sources first and so could start the flow again for a source edited since.
+$(RESULTS)/6_final.spef: $(RESULTS)/6_final.gds ;
+$(RESULTS)/scan_chains.txt: $(RESULTS)/3_3_place_gp.odb ;
+
+skew: $(BUILD)/final.odb $(RESULTS)/6_final.spef
 	scripts/clock_skew.sh $(BUILD)/final.odb $(RESULTS)/6_final.spef
 
-slvt-share: final
+slvt-share: $(BUILD)/final.odb
 	SLVT_DB=$(BUILD)/final.odb openroad -exit -no_splash -threads $(NUM_CORES) scripts/slvt_share.tcl
 
-layout-check: final
+layout-check: $(BUILD)/final.odb $(BUILD)/floorplan.odb
 	PLACED_DB=$(BUILD)/final.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb FLOW_CONFIG=flow/config.mk \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
-# Each own check once on a bad database, where it must fail
-bad-inputs: final
+# Each own check once on a bad input, where it must fail on the item that the
+# input breaks, with that item's line in its output, and on nothing else
+EXPECT := tests/cases/expect_failure.sh
+VIEWS_CASES := $(BUILD)/views_cases
+bad-inputs: $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/scan_chains.txt $(RESULTS)/6_final.gds \
+  $(RESULTS)/6_final.spef $(BUILD)/final.odb $(BUILD)/floorplan.odb $(BUILD)/views/README
 	SKEW_BASE_DB=$(RESULTS)/4_cts.odb SKEW_BAD_DB=$(BUILD)/skew_late_sram.odb \
 	  openroad -exit -no_splash tests/cases/skew_late_sram.tcl
-	! scripts/clock_skew.sh $(BUILD)/skew_late_sram.odb
+	$(EXPECT) -e '^CLOCK SKEW FAIL slow: core_clk skew [0-9.]+ ps over' \
+	  -e '^CLOCK SKEW FAIL fast: core_clk skew [0-9.]+ ps over' \
+	  -e '^ +\+([89][0-9]|[1-9][0-9]{2,})\.[0-9] ps +store\.sram\.buf0_bank2/clk$$' \
+	  -- scripts/clock_skew.sh $(BUILD)/skew_late_sram.odb
 	SLVT_BASE_DB=$(BUILD)/final.odb SLVT_BAD_DB=$(BUILD)/slvt_swapped.odb \
 	  openroad -exit -no_splash tests/cases/slvt_swap.tcl
-	! SLVT_DB=$(BUILD)/slvt_swapped.odb openroad -exit -no_splash scripts/slvt_share.tcl
-	scripts/scan_shift.sh --broken $(BUILD)/final.odb $(RESULTS)/scan_chains.txt
-	tests/cases/window_gate_open.sh $(BUILD)/window_gate_open
-	! PLACED_DB=$(RESULTS)/5_1_grt.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb FLOW_CONFIG=flow/config.mk \
+	$(EXPECT) -e '^SLVT SHARE FAIL: [0-9.]+% of [0-9]+ standard cells are SLVT, limit 35%$$' \
+	  -- env SLVT_DB=$(BUILD)/slvt_swapped.odb openroad -exit -no_splash scripts/slvt_share.tcl
+	SCAN_BASE_DB=$(BUILD)/final.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt SCAN_BAD_DB=$(BUILD)/scan_broken_links.odb \
+	  openroad -exit -no_splash tests/cases/scan_broken_links.tcl
+	$(EXPECT) -e '^chain 3 .* FAIL$$' -e '^chain 6 .* FAIL$$' -e '^SCAN SHIFT FAIL$$' -v '^chain [0-245789] .* FAIL$$' \
+	  -- scripts/scan_shift.sh $(BUILD)/scan_broken_links.odb $(RESULTS)/scan_chains.txt
+	$(EXPECT) -e '^[^ ]+: ERROR [0-9]+ ps: window entry [0-9]+: flag gate enable 1, expected 0 \(.* complete 1 hold 0\)$$' \
+	  -v ': (static|operand) gate|: row retires|: pass$$' -- tests/cases/window_gate_open.sh $(BUILD)/window_gate_open
+	tests/cases/operand_late_broadcast.sh $(BUILD)/operand_late_broadcast
+	$(EXPECT) -e '^FAIL supply connections: [1-9][0-9]* cell or SRAM supply pins off the VDD and VSS nets$$' \
+	  -e '^[0-9]+ passed, 1 failed$$' \
+	  -- env PLACED_DB=$(RESULTS)/5_1_grt.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb FLOW_CONFIG=flow/config.mk \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	  tests/cases/views_unclocked_register.sh $(BUILD)/final.odb $(RESULTS) $(VIEWS_CASES)/unclocked_register
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	  tests/cases/views_m9_shape.sh $(BUILD)/final.odb $(RESULTS) $(VIEWS_CASES)/m9_shape
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	  tests/cases/views_library_condition.sh $(BUILD)/final.odb $(RESULTS) $(VIEWS_CASES)/library_condition
+	tests/cases/views_late_minimum.sh $(BUILD)/views $(BUILD)/views_late_minimum
+	$(EXPECT) -e '^BAD INPUT NOT CAUGHT: the check failed \(exit 1\) but printed no line matching' \
+	  -- $(EXPECT) -e '^CLOCK SKEW FAIL slow: core_clk skew' -- scripts/clock_skew.sh $(BUILD)/missing.odb
 
 # Hand-off views from the final database, each read back once
-views: final
+$(BUILD)/views/README: $(BUILD)/final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(RESULTS)/scan_chains.txt
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) scripts/views.sh $(BUILD)/final.odb $(RESULTS) \
 	  constraints/func.sdc constraints/shift.sdc $(BUILD)/views
+
+views: $(BUILD)/views/README
 
 OWN := $(BUILD)/own
 own-checks: final
 	@mkdir -p $(OWN)
 	@status=0; \
-	for check in four-state four-state-netlist window-gates skew slvt-share layout-check bad-inputs; do \
+	for check in four-state four-state-netlist window-gates operand-arrival skew slvt-share layout-check bad-inputs; do \
 	  $(MAKE) --no-print-directory $$check > $(OWN)/$$check.log 2>&1 \
 	    && echo "PASS $$check" || { echo "FAIL $$check (see $(OWN)/$$check.log)"; status=1; }; \
 	done; \

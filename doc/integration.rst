@@ -386,8 +386,27 @@ With an ideal clock the read-back of run 3 was off by exactly the clock tree pat
 at SS).
 Read back with propagated clocks, the models matched the flat database to 0.0 ps on every worst input setup, input
 hold and clock-to-output maximum, at SS and FF and in both modes.
-The clock-to-output minimum is built from the maximum path and came out up to 19.3 ps late at SS and 8.9 ps late at FF,
-so a hold check at a chip register fed by the block needs that much margin, or the flat netlist.
+
+Each model has a min library beside it, named with ``_min`` at the end (``tsu_func_ss_min.lib`` for
+``tsu_func_ss.lib``), and the chip must read it for its min analysis, with ``read_liberty -min`` in OpenSTA or as
+the early library of the corner in other timers.
+``write_timing_model`` builds every clock-to-output table from the latest path to the output, so with the model alone
+a hold check at a chip register fed by the block is optimistic (by up to 19.8 ps at SS in run 6b).
+The min library is the same model with each clock-to-output table moved earlier by the gap between the latest and
+the earliest nominal arrival at that output from the same clock edge, both taken from the paths at the output that
+``write_timing_model`` reads.
+The two tables can't share one library, because OpenSTA times only the first of two such arcs between the same pins,
+in the max and the min analysis alike.
+A min analysis in OpenSTA also takes its hold checks from the min library, and they are those of the model.
+
+The read-back reads each model with its min library in this way and compares it with flat timing of the same
+database at the same corner and mode, on the worst path of each clock, direction and side and on the worst slack at
+every port.
+It fails if a maximum differs by more than 0.05 ps, the rounding of the two-digit figures, or if a minimum is later
+by more than that, which is a later output or a smaller hold constraint at an input.
+A minimum may come out earlier, which only makes the chip's hold check pessimistic.
+The reset pins are left out of the per-port setup comparison, because their 1 ns bound is an exception that the
+models can't carry.
 
 The arcs are nominal, and the chip's own derates do not reproduce the block's internal OCV.
 With 5% OCV and an ideal edge, the flat block had -0.83 ps of hold slack at FF on ``fac_data[203]`` (19.92 ps nominal).

@@ -233,6 +233,17 @@ A row moves through the stages below, counted from the rising edge at which its 
 An operand therefore reaches its slot five cycles after its beat is accepted, which is inside the limit of six.
 The compute unit's ``LATENCY`` parameter is the binding count for a+6 to a+19 (planned 13).
 
+The operand-arrival testbench (``tb/tsu_tb_operand_arrival.sv``, run by ``tb/operand_arrival.sh``) measures this for
+every slot that reads a word, in every bench run.
+It counts the edges from edge a, the later of the two beat acceptances, to the edge that loads the operand into its
+slot, and leaves out every edge at which the hold is asserted, because a held edge moves no stage from the front
+register inward.
+An operand is conflict-free unless a bank conflict delayed it, which is the case when at some edge before it arrives
+the slot that leads the read of its word is pending and not granted (an older row or a lower slot of the same row has
+the bank), or when its row waits for the window or in a skid buffer behind a row that such a conflict has already
+delayed.
+A conflict-free operand that arrives more than six cycles after edge a fails the run.
+
 
 Gather window
 =============
@@ -712,7 +723,8 @@ area).
    | front end (skid buffers, decode) at the centre                        |
    | lanes 0..7 in columns, reduction tree converging on the centre        |
    | subtract, scale, pairing, writeback, sequencer, vin and vout          |
-   | PT1 |           pass-through band, M4 and M6, west to east      | PT2 |  30 um
+   | pass-through band, M4 and M6, west to east                            |
+   | stage 1 mostly in the west 60 um, stage 2 spread along the band       |  30 um
    +-----------------------------------------------------------------------+
    south: vin_*, vout_*, ring_*, scan_*, clocks and resets
 
@@ -779,15 +791,156 @@ with a pipeline stage if placement needs one.
 Pass-through band
 -----------------
 
-The pass-through runs straight along a band at the south edge.
-Stage 1 is a column of flops at the south-west corner and stage 2 a column at the south-east corner, and the west and
-east pins are in the same order on both edges.
-517 wires (512 data, valid and 4 credits) cross between the two columns, which hold 517 flops each.
-They run on the horizontal layers M4 (pitch 48 nm, 20.8 tracks per um) and M6 (pitch 64 nm, 15.6 tracks per um).
-Taking the M6 straps at about a fifth of the M6 tracks, the band offers about 33 tracks per um, and at 70% of them the
-517 wires need about 22 um.
-The band is 30 um, which leaves about a quarter spare and uses about half of the tracks.
+The pass-through runs along a band at the south edge, from the core's bottom edge to 1 um above the highest
+pass-through pin, 30.4 um in all.
+Its 517 wires (512 data, valid and 4 credits) have their west and east pins in the same order, on M4 and M6, so every
+bit has a straight run across the block.
 This keeps the bus out of the middle, where the broadcast and the hold already compete, and away from the SRAM row.
+
+Global placement places the stage flops freely.
+Run 6a fixed them in two columns of five flops a row, stage 1 at the south-west corner and stage 2 at the south-east
+corner, and global route overflowed at the west column (887 gcells, nearly all horizontal and west of x = 20 um),
+because each row there carries its flops' wires from the pins as well as those toward the east edge
+(``runs/006-closure.rst``).
+Left free, the flops can sit anywhere on a bit's straight run without adding wire length, so nothing holds stage 2 at
+the east edge.
+
+The figures below are from run 7a at global route, the rebuild of commit 2e8c290 that reproduces run 6b, measured by
+``scripts/band_cuts.tcl`` on the route guides.
+
+.. list-table:: Stage flops in run 7a (cell centres, um)
+   :header-rows: 1
+
+   * - flops
+     - count
+     - x min
+     - x median
+     - x max
+   * - stage 1, ``first_data`` and ``first_valid``
+     - 513
+     - 3.5
+     - 27.7
+     - 90.8
+   * - stage 2, ``bus_out_data`` and ``bus_out_valid``
+     - 513
+     - 8.1
+     - 105.6
+     - 200.5
+   * - stage 1 credits, ``first_credit``
+     - 4
+     - 155.7
+     - 160.2
+     - 175.6
+   * - stage 2 credits, ``crd_out``
+     - 4
+     - 25.0
+     - 32.5
+     - 35.8
+
+Stage 1 gathers near the west pins, with 490 of its 513 flops west of x = 60 um.
+Stage 2 is spread along the whole band, with half of it east of x = 100 um and 81 flops east of x = 190 um.
+Both data stages fill the band's height (y 2.0 to 30.4 um).
+The credit flops sit at its top (y 30.1 to 30.6 um), level with the highest pins, and the credit wires between the two
+stages run just above the band (y 32.5 to 38.2 um).
+
+.. list-table:: Nets across vertical cuts in the band, run 7a at global route
+   :header-rows: 1
+
+   * - cut x (um)
+     - pin to stage 1
+     - stage 1 to stage 2
+     - stage 2 to pin
+     - other nets
+     - total
+   * - 1.71
+     - 513
+     - 0
+     - 4
+     - 0
+     - 517
+   * - 21.66
+     - 295
+     - 200
+     - 65
+     - 25
+     - 585
+   * - 41.61
+     - 117
+     - 244
+     - 120
+     - 46
+     - 527
+   * - 61.56
+     - 19
+     - 275
+     - 179
+     - 214
+     - 687
+   * - 81.51
+     - 5
+     - 264
+     - 183
+     - 307
+     - 759
+   * - 101.46
+     - 0
+     - 205
+     - 235
+     - 320
+     - 760
+   * - 121.41
+     - 0
+     - 184
+     - 245
+     - 243
+     - 672
+   * - 141.36
+     - 0
+     - 175
+     - 255
+     - 243
+     - 673
+   * - 161.88
+     - 2
+     - 131
+     - 304
+     - 231
+     - 668
+   * - 181.83
+     - 4
+     - 59
+     - 398
+     - 186
+     - 647
+   * - 201.78
+     - 4
+     - 0
+     - 485
+     - 0
+     - 489
+   * - 202.92
+     - 3
+     - 0
+     - 513
+     - 0
+     - 516
+
+The cuts are on gcell edges every 20 um from the west core edge, and the last is at the east core edge.
+A net counts once at a cut, whichever layers it crosses on.
+The credit return is counted with the bus, so its wires from stage 2 to ``crd_out`` are the 4 at the west edge and
+those from ``crd_in`` to stage 1 are the 3 or 4 near the east edge.
+Each segment includes its buffers and inverters.
+From each west pin a bit passes a port buffer and about three hold buffers (517 and 1,628 in all) before stage 1, so
+the input side still has 295 nets across x = 21.66 um.
+A bit crosses a cut on more than one net wherever its buffers and flops sit on both sides of it, and the pass-through
+count at a cut peaks at 560 there, above the 517 wires.
+
+Each cut has 633 M4 tracks and 475 M6 tracks in the band, and the six VDD and VSS strap pairs on M6 take 72 of them,
+which leaves 1,036 on the two layers.
+The global router also uses M2, where 675 tracks are clear of the followpin rails, and puts most other nets there.
+The pass-through nets take 54% of the free M4 and M6 tracks at their peak, and the busiest cut (x = 101.46 um) takes
+44% of the free M2, M4 and M6 tracks.
+
 
 Pins
 ----

@@ -144,9 +144,9 @@ run read_gds "$python" "$views/read_gds.py" "$out/tsu.gds" "$klayout_tech"
 for mode in func shift; do
   for corner in SS FF; do
     stem=${mode}_$(echo $corner | tr 'A-Z' 'a-z')
-    run "read_model_${mode}_$corner" env VIEWS_MODEL="$out/tsu_$stem.lib" VIEWS_WRAPPER="$logs/tsu_context.v" \
-      VIEWS_CONTEXT="$logs/context_$stem.sdc" VIEWS_FLAT="$logs/flat_$stem.txt" VIEWS_LABEL="$mode/$corner" \
-      sta -exit -no_splash "$views/read_model.tcl"
+    run "read_model_${mode}_$corner" env VIEWS_MODEL="$out/tsu_$stem.lib" VIEWS_MIN_MODEL="$out/tsu_${stem}_min.lib" \
+      VIEWS_WRAPPER="$logs/tsu_context.v" VIEWS_CONTEXT="$logs/context_$stem.sdc" VIEWS_FLAT="$logs/flat_$stem.txt" \
+      VIEWS_LABEL="$mode/$corner" sta -exit -no_splash "$views/read_model.tcl"
   done
 done
 
@@ -168,10 +168,11 @@ run read_pg_netlist env VIEWS_LEFS="$tech_lef $cell_lefs" VIEWS_NETLIST="$out/ts
   grep -h "^NETLIST\|^SPEF\|^TIMING" "$logs"/read_netlist_*.log
   grep -h "^PG NETLIST" "$logs/read_pg_netlist.log"
   grep -h "^SDC " "$logs"/constraints_*.log
-  grep -h "^INSERTION\|^SRAM\|^STAGE" "$logs"/model_*.log
+  grep -h "^INSERTION\|^SRAM\|^STAGE\|^MINIMUM" "$logs"/model_*.log
   grep -h "^MODEL ARCS" "$logs"/read_model_*.log
   grep -h "^mode/corner" "$logs/read_model_func_SS.log"
   grep -h "^COMPARE" "$logs"/read_model_*.log
+  grep -h "^PORTS" "$logs"/read_model_*.log
 } >"$logs/summary.txt"
 
 cat >"$out/README" <<EOF
@@ -186,6 +187,10 @@ tsu_func_ss.lib    timing model, functional mode, SS (0.63 V, 100 C)
 tsu_func_ff.lib    timing model, functional mode, FF
 tsu_shift_ss.lib   timing model, scan shift mode, SS
 tsu_shift_ff.lib   timing model, scan shift mode, FF
+tsu_func_ss_min.lib   min analysis library of tsu_func_ss.lib (read_liberty -min): clock-to-output from the earliest paths
+tsu_func_ff_min.lib   min analysis library of tsu_func_ff.lib
+tsu_shift_ss_min.lib  min analysis library of tsu_shift_ss.lib
+tsu_shift_ff_min.lib  min analysis library of tsu_shift_ff.lib
 tsu_func.sdc       block constraints, functional mode, lines for the block alone marked ';# block'
 tsu_shift.sdc      block constraints, scan shift mode, marked the same way
 tsu_scan_chains.txt  scan flops of each chain in shift order, with each chain's clock, length and polarity
@@ -193,6 +198,8 @@ readback/          each view read back once, with the lines gathered in readback
 
 The models leave out the SDC's input drivers and output loads, and carry no OCV derate.
 Their setup and hold arcs expect the clock tree paths at the clock pins, so time them with propagated clocks.
+A model's clock-to-output arcs follow the latest paths, so a hold check on a block output must take its min
+delay from the matching min library.
 The SRAMs (fakeram_256x64) have a typical-only timing view and no layout in the GDS,
 so every figure that rests on them is an estimate.
 EOF

@@ -66,3 +66,25 @@ proc unclocked_registers {} {
   }
   return [list $count $names]
 }
+
+# Worst slack in ps at every port, the clock pins left out
+# OpenSTA gives an input that reaches no endpoint a finite slack all the same,
+# so such an input is written without one.
+proc port_slacks {label} {
+  set lines {}
+  foreach {direction ports} [list input [all_inputs -no_clocks] output [all_outputs]] {
+    foreach port $ports {
+      set timed [expr {$direction eq "output" || [llength [get_fanout -from $port -endpoints_only]]}]
+      foreach side {max min} {
+        set slack [get_property $port slack_$side]
+        if {$timed && [string is double -strict $slack] && abs($slack) < 1e20} {
+          set slack [format %.2f $slack]
+        } else {
+          set slack none
+        }
+        lappend lines "PORT $label $direction $side $slack [get_full_name $port]"
+      }
+    }
+  }
+  return $lines
+}

@@ -1,4 +1,4 @@
-# Liberty model of the block at one corner and in one mode, and the flat figures it is read back against
+# Liberty model and min library of the block at one corner and in one mode, and the flat figures they are read back against
 # Usage: VIEWS_DB=... VIEWS_SPEF=... VIEWS_LIBS="..." VIEWS_CORNER=SS VIEWS_SDC=... VIEWS_MODE=func
 #        VIEWS_OUT=... VIEWS_WORK=... openroad -exit -no_splash flow/views/timing_model.tcl
 
@@ -122,7 +122,114 @@ foreach line [boundary_paths flat] {
   puts $flat $line
 }
 stage_paths flat
+foreach line [port_slacks flat] {
+  puts $flat $line
+}
 close $flat
+
+# Min library
+# write_timing_model builds every clock-to-output table from the latest path
+# to the output, so a min analysis on the model alone sees the block's outputs
+# too late. The min library moves each of those tables earlier by the gap
+# between the latest and the earliest nominal arrival from that clock edge,
+# both read from the paths at the output that write_timing_model reads.
+set clock_pins {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict lappend clock_pins [get_name $clock] [get_full_name $source]
+  }
+}
+set gaps {}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  set arrivals {}
+  foreach rf {rise fall} {
+    foreach side {min max} {
+      set paths [$vertex path_iterator $rf $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock mark]
+            || ![dict exists $clock_pins $clock]} {
+          continue
+        }
+        set key [list $clock [expr {$mark eq "^" ? "rising_edge" : "falling_edge"}] $rf $side]
+        set time [sta::time_sta_ui [$path arrival]]
+        dict set arrivals $key [expr {[dict exists $arrivals $key] ? [tcl::mathfunc::$side $time [dict get $arrivals $key]] : $time}]
+      }
+      $paths finish
+    }
+  }
+  dict for {key latest} $arrivals {
+    lassign $key clock type rf side
+    if {$side ne "max"} {
+      continue
+    }
+    if {![dict exists $arrivals [list $clock $type $rf min]]} {
+      fail "$name has a latest $rf arrival from $clock but no earliest"
+    }
+    set earliest [dict get $arrivals [list $clock $type $rf min]]
+    if {$earliest > $latest + 1e-3} {
+      fail "$name has its earliest $rf arrival from $clock after its latest ($earliest, $latest ps)"
+    }
+    foreach pin [dict get $clock_pins $clock] {
+      dict set gaps [list $name $pin $type cell_$rf] [expr {$latest - $earliest}]
+    }
+  }
+}
+
+# Clock-to-output tables moved earlier
+set moved {}
+set lines {}
+set pin ""
+set related ""
+set type ""
+set group ""
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+    set related ""
+    set type ""
+  } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+    set related ""
+    set type ""
+  } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)";} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(\w+)\([\w ]*\)\s*\{} $line -> group]} {
+  } elseif {[regexp {^(\s*)values\((.*)$} $line -> indent values]
+            && $group in {cell_rise cell_fall} && $type in {rising_edge falling_edge}} {
+    set key [list $pin $related $type $group]
+    if {![regexp {^"([-\d.eE, ]+)"\);$} $values -> numbers]} {
+      fail "unparsed table in the model at $key: [string trim $line]"
+    }
+    if {![dict exists $gaps $key]} {
+      fail "the model has a $group table at $key that no path to the output matches"
+    }
+    set gap [dict get $gaps $key]
+    set numbers [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] - $gap}]}]
+    set line "${indent}values(\"[join $numbers ,]\");"
+    dict set moved $key $gap
+  }
+  lappend lines $line
+}
+dict for {key gap} $gaps {
+  if {![dict exists $moved $key]} {
+    fail "the model has no $key table for the paths that reach the output"
+  }
+}
+if {![dict size $moved]} {
+  fail "the model has no clock-to-output table"
+}
+set text [join $lines "\n"]
+if {![regsub {^library \(\s*"?([\w]+)"?\s*\)} $text "library (${stem}_min)" text]} {
+  fail "the model has no library line"
+}
+set model [open $::env(VIEWS_OUT)/${stem}_min.lib w]
+puts -nonewline $model $text
+close $model
+set widest [lindex [lsort -real -stride 2 -index 1 -decreasing $moved] 0]
+puts [format "MINIMUM %s %s: %d clock-to-output tables moved earlier by %.2f to %.2f ps (most on %s %s), in %s_min.lib" \
+  $mode $corner [dict size $moved] [tcl::mathfunc::min {*}[dict values $moved]] [dict get $moved $widest] \
+  [lindex $widest 0] [lindex $widest 3] $stem]
 
 # Boundary paths that meet an SRAM, whose view is typical only
 set sram_cells [get_cells -quiet * -filter "ref_name =~ fakeram*"]
