@@ -85,21 +85,26 @@ place: inputs
 	$(MAKE) --no-print-directory $(BUILD)/placed.odb
 
 # Clock tree
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(INPUTS)/flow/resize_pre.tcl $(INPUTS)/flow/scan_drive.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(INPUTS)/flow/resize_pre.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(INPUTS)/flow/cts_pre.tcl $(INPUTS)/flow/cts_post.tcl \
-  $(INPUTS)/flow/clock_balance.tcl $(INPUTS)/flow/clock_procs.tcl $(INPUTS)/flow/scan_drive.tcl \
+# The tree, then its balance on global-route parasitics in a session of its own
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(INPUTS)/flow/cts_pre.tcl $(INPUTS)/flow/cts_post.tcl \
+  $(INPUTS)/flow/clock_balance.tcl $(INPUTS)/flow/clock_procs.tcl \
   $(INPUTS)/flow/hold_margins.tcl
-	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) do-4_1_cts
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb $(INPUTS)/flow/clock_rebalance.tcl $(INPUTS)/flow/clock_procs.tcl
+	rm -f $@
+	$(ORFS) NUM_CORES=$(NUM_CORES) RUN_SCRIPT=$(INPUTS)/flow/clock_rebalance.tcl RUN_LOG_NAME_STEM=4_2_rebalance run
+	test -f $@
 
 cts: inputs
 	$(MAKE) --no-print-directory $(RESULTS)/4_cts.odb
 
 # Routing
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(INPUTS)/flow/grt_pre.tcl $(INPUTS)/flow/grt_post.tcl \
-  $(INPUTS)/flow/scan_drive.tcl $(INPUTS)/flow/clock_rebalance.tcl $(INPUTS)/flow/clock_procs.tcl \
-  $(INPUTS)/flow/hold_margins.tcl
+  $(INPUTS)/flow/hold_margins.tcl $(INPUTS)/flow/clock_procs.tcl
 	$(ORFS) do-5_1_grt
 
 # Detailed routing runs at a pinned thread count, so that it repeats exactly,

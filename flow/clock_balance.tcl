@@ -14,43 +14,7 @@ set balance_tolerance 8.0
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_block [ord::get_db_block]
 
-proc balance_driver {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return NULL
-  }
-  return [$driver getInst]
-}
-
-proc balance_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc balance_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc balance_arrival {name} {
-  set value [get_property [get_pins $name] arrival_max_rise]
-  if {![string is double -strict $value] || abs($value) >= 1e6} {
-    return ""
-  }
-  return $value
-}
-
-proc balance_pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 # Branch root of a clock pin on core_clk: the clock gate above it, or NULL
 # for an ungated pin. Returns {root_iterm kind}, or {} off core_clk.
@@ -221,26 +185,6 @@ puts [format "clock balance: %d flops from %.1f to %.1f ps, target %.1f ps (98th
 # load to a net higher in the tree, and a tree buffer left with no load goes.
 # (Moves toward the median flop arrival overshot in run 6: the median before
 # the delay buffers lies far below the balanced tree.)
-
-proc balance_prune {net} {
-  while {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        return
-      }
-    }
-    set inst [balance_driver $net]
-    if {[llength [$net getBTerms]] || $inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
-      return
-    }
-    set input [balance_input $inst]
-    set upper [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-    puts "  [$inst getName] drives nothing now and is removed"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $upper
-  }
-}
 
 set buffer_plan {}
 set moved 0

@@ -80,6 +80,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(INPUTS)/flow/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(INPUTS)/flow/grt_post.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(INPUTS)/flow/final_pre.tcl

@@ -9,7 +9,10 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+source [file join [file dirname [info script]] hold_margins.tcl]
+hold_margins_apply
 repair_timing_helper
+hold_margins_remove
 
 detailed_placement
 check_placement -verbose

@@ -3,8 +3,6 @@
 # and above, and M5 has 19, so the tree builder sizes its buffers for M5.
 set_wire_rc -clock -layer M5
 
-source [file join [file dirname [info script]] scan_drive.tcl]
-
 # Clock gates at their flops
 # Global placement leaves a clock gate near its enable logic, and the tree
 # builder then reaches the gate's flops over a long branch that it balances

@@ -1,40 +1,56 @@
-# Routed-database ECO
+# Routed-database ECO, analysis session
 #
-# Setup misses that only extraction shows are repaired by swapping cells for
-# their other threshold-voltage variants, whose pins and outline match, so
-# every wire stays as routed. Sizing within a footprint would move pins, since
-# the kit gives x1 and x2 one footprint. A detailed_route over this routed
-# block to add or move cells rerouted every net and reported 928,936 markers
-# at 30% of its first pass (a trial on run 3's block), so the ECO makes no
-# change that needs the router. Hold and slew are reported, not repaired.
+# Setup misses that only extraction shows are repaired by threshold-voltage
+# swaps, whose cells keep their outline and pins. Hold misses get delay
+# buffers, which flow/eco_apply.tcl places and routes on a fresh copy of the
+# routed database. This session writes no database, because extract_parasitics
+# drops the wires' patches from the database in memory.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 3_place.sdc
 set ::clock_tree_built 1
 source $::env(TSU_SDC)
 
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set eco_spef $::env(RESULTS_DIR)/5_4_eco.spef
+set eco_patch $::env(RESULTS_DIR)/5_4_eco_patch.txt
+file delete -force $eco_patch
+
+# Both modes at once
+# Shift paths leave the scan flops by SI, so the scan selects are freed here
+# and the hold repair sees the functional and the shift paths together. Both
+# modes hold scan_en and scan_mode constant, so their own paths are not timed.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_false_path -from [get_ports {scan_en scan_mode}]
 
 proc eco_report {label} {
-  puts "ECO $label"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
+  puts [format "ECO %s: setup %.1f ps (%d endpoints below 0), hold %.1f ps (%d endpoints below 0)" $label \
+    [sta::worst_slack -max] [sta::endpoint_violation_count max] \
+    [sta::worst_slack -min] [sta::endpoint_violation_count min]]
+  report_tns -digits 3
   report_check_types -max_slew -max_capacitance -violators
 }
 
 # Extraction
+# The one OpenRCX rule set serves both corners. Each corner reads the SPEF on
+# its own, since a single read left the fast corner's hold 5 ps off sign-off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $eco_spef
-read_spef $eco_spef
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $eco_spef
+  }
+} else {
+  read_spef $eco_spef
+}
 eco_report "before repair"
 
-# A block that meets setup passes through as routed
-if {[sta::worst_slack -max] >= 0} {
-  puts "ECO: no setup miss, database unchanged"
-  close [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+  puts "ECO: no setup or hold miss, database unchanged"
+  close [open $eco_patch w]
   exit
 }
 
@@ -44,50 +60,88 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] \
     [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]]
 }
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] 1
+}
 
-# Setup repair by threshold-voltage swaps
+# Setup by threshold-voltage swaps
 # A swap marks its nets dirty in the global router, which must be set up for
 # it (without, swapMaster crashed in the router's callback).
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100 \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -skip_size_down
+}
+
+# Hold by delay buffers
+# The buffers' own nets are estimated until the check session extracts the
+# patched block, so the repair aims 4 ps above the SDC's uncertainty.
+if {[sta::worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin 4 -skip_pin_swap -skip_gate_cloning -verbose
+}
 global_route -end_incremental
 
-# Every cell keeps its name, its connections and its footprint
+# Patch list
+# A swapped cell keeps its outline. A new cell is a buffer, and a cell
+# that existed keeps its place and may change only the nets of its pins.
+set patch {}
 set swapped 0
+set added 0
+set rewired 0
+foreach net [$block getNets] {
+  if {![dict exists $nets_before [$net getName]]} {
+    lappend patch [list net [$net getName]]
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set master [$inst getMaster]
   if {![dict exists $before $name]} {
-    error "ECO: new cell $name"
-  }
-  lassign [dict get $before $name] master nets
-  set now [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]
-  if {$now ne $nets} {
-    error "ECO: connections of $name changed"
-  }
-  if {$master ne [[$inst getMaster] getName]} {
-    set old [[ord::get_db] findMaster $master]
-    if {[$old getWidth] != [[$inst getMaster] getWidth] || [$old getHeight] != [[$inst getMaster] getHeight]} {
-      error "ECO: $name changed its outline ($master to [[$inst getMaster] getName])"
+    if {![string match BUF* [$master getName]]} {
+      error "ECO: new cell $name is a [$master getName], not a buffer"
     }
+    lassign [$inst getLocation] x y
+    lappend patch [list inst $name [$master getName] $x $y [$inst getOrient]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend patch [list connect $name [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+      }
+    }
+    incr added
+    continue
+  }
+  lassign [dict get $before $name] old_master nets
+  if {$old_master ne [$master getName]} {
+    set old [[ord::get_db] findMaster $old_master]
+    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+      error "ECO: $name changed its outline ($old_master to [$master getName])"
+    }
+    lappend patch [list swap $name [$master getName]]
     incr swapped
   }
-}
-if {[llength [$block getInsts]] != [dict size $before]} {
-  error "ECO: cell count changed"
-}
-puts "ECO: $swapped cells swapped to another threshold voltage"
-
-eco_report "after repair"
-
-# The swaps go to a fresh copy of the routed database
-# extract_parasitics drops the wires' patches from the database in memory, so
-# this session's database is not written; flow/eco_apply.tcl applies the list.
-set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ne [lindex [dict get $before [$inst getName]] 0]} {
-    puts $swaps [list [$inst getName] $master]
+  foreach iterm [$inst getITerms] old_net $nets {
+    set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+    if {$net ne $old_net} {
+      if {$net eq ""} {
+        error "ECO: [$inst getName]/[[$iterm getMTerm] getName] was left unconnected"
+      }
+      lappend patch [list connect $name [[$iterm getMTerm] getName] $net]
+      incr rewired
+    }
   }
 }
-close $swaps
+dict for {name entry} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    error "ECO: cell $name was removed"
+  }
+}
+puts "ECO: $swapped threshold-voltage swaps, $added buffers added, $rewired pins moved to another net"
+
+eco_report "after repair, buffers' nets estimated"
+
+set file [open $eco_patch w]
+foreach line $patch {
+  puts $file $line
+}
+close $file

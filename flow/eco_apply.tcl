@@ -1,26 +1,174 @@
-# Threshold-voltage swaps of the ECO, applied to the routed database as read
-# Each line of 5_4_eco_swaps.txt names a cell and its new master, whose
-# outline and pins match the old one, so no wire changes.
+# Routed-database ECO, patch session
+#
+# The patch of flow/eco.tcl is applied to a fresh copy of the routed database.
+# Swaps change no wire. New buffers are legalized with every other cell
+# locked, on sites freed of filler, and only the nets whose pins changed lose
+# their wires and are routed again, global route first.
 
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 3_place.sdc
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set count 0
-set list [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt]
+set patch {}
+set list [open $::env(RESULTS_DIR)/5_4_eco_patch.txt]
 while {[gets $list line] >= 0} {
-  lassign $line name master_name
-  set inst [$block findInst $name]
-  set master [$db findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    error "ECO apply: no cell $name or master $master_name"
+  if {[string trim $line] eq ""} continue
+  if {[lindex $line 0] ni {swap net inst connect}} {
+    error "ECO apply: unparsed line: $line"
   }
-  if {![$inst swapMaster $master]} {
-    error "ECO apply: $name cannot take $master_name"
-  }
-  incr count
+  lappend patch $line
 }
 close $list
 
-puts "ECO apply: $count cells swapped"
+set added [llength [lsearch -all -index 0 $patch inst]]
+if {$added == 0} {
+  # Swaps only: outlines and pins stay, so the wires stay
+  set count 0
+  foreach line [lsearch -all -inline -index 0 $patch swap] {
+    lassign $line - name master_name
+    set inst [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "ECO apply: no cell $name or master $master_name"
+    }
+    if {![$inst swapMaster $master]} {
+      error "ECO apply: $name cannot take $master_name"
+    }
+    incr count
+  }
+  puts "ECO apply: $count cells swapped, no cell added"
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
+# Filler out, router in incremental mode
+remove_fillers
+global_route -start_incremental
+
+# Netlist changes
+set touched [dict create]
+set new_insts {}
+foreach line $patch {
+  switch [lindex $line 0] {
+    swap {
+      lassign $line - name master_name
+      set inst [$block findInst $name]
+      set master [$db findMaster $master_name]
+      if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+        error "ECO apply: cannot swap $name to $master_name"
+      }
+    }
+    net {
+      set net [odb::dbNet_create $block [lindex $line 1]]
+      if {$net eq "NULL"} {
+        error "ECO apply: net [lindex $line 1] exists already"
+      }
+      dict set touched [lindex $line 1] 1
+    }
+    inst {
+      lassign $line - name master_name x y orient
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "ECO apply: no master $master_name"
+      }
+      set inst [odb::dbInst_create $block $master $name]
+      if {$inst eq "NULL"} {
+        error "ECO apply: cell $name exists already"
+      }
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend new_insts $inst
+    }
+    connect {
+      lassign $line - name pin net_name
+      set inst [$block findInst $name]
+      set net [$block findNet $net_name]
+      if {$inst eq "NULL" || $net eq "NULL"} {
+        error "ECO apply: no cell $name or net $net_name"
+      }
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "ECO apply: no pin $name/$pin"
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] 1
+        $iterm disconnect
+      }
+      $iterm connect $net
+      dict set touched $net_name 1
+    }
+  }
+}
+global_connect
+
+# Legalize the new cells only
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_insts $inst] < 0} {
+    lappend statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# Wires of the changed nets go, and the router reroutes them alone
+proc eco_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set entries {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend entries [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $entries
+}
+set kept [dict create]
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+    dict set kept [$net getName] [eco_wire $net]
+  }
+}
+set destroyed 0
+dict for {name -} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts "ECO apply: $added buffers placed, [dict size $touched] nets changed, $destroyed of them had wires"
+
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$::env(TSU_ECO_ROUTE_ARGS)
+
+set rerouted {}
+dict for {name entries} $kept {
+  if {[eco_wire [$block findNet $name]] ne $entries} {
+    lappend rerouted $name
+  }
+}
+puts "ECO apply: [expr {[dict size $kept] - [llength $rerouted]}] of [dict size $kept] unchanged nets kept their wires exactly, [llength $rerouted] were rerouted ([join [lrange $rerouted 0 9] {, }])"
+
+# Filler back, supplies on the new cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set markers 0
+if {[file exists $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt]} {
+  set report [open $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+puts "ECO apply: detailed route left $markers markers"
 write_db $::env(RESULTS_DIR)/5_route.odb

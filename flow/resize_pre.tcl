@@ -5,4 +5,3 @@
 # SDC again.
 unset_case_analysis [get_ports scan_en]
 
-source [file join [file dirname [info script]] scan_drive.tcl]

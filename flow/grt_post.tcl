@@ -1,0 +1,3 @@
+# The class margins served the repair only
+source [file join [file dirname [info script]] hold_margins.tcl]
+hold_margins_remove
