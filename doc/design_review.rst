@@ -10,6 +10,8 @@ covers it.
 Rows 12 to 15 come from a second review of the fixed plan, and their fixes are rules of the specification.
 Rows 16 to 19 come from the sign-off run of the first routed block (run 3) and its mutant run, and review the fixes
 that changed a rule of the specification or the structure of the clock tree.
+Rows 20 to 23 come from run 6b's sign-off and the trials of run 7 (``runs/007-second-round.rst``), and review the
+changes to the flow's structure that followed.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +182,43 @@ that changed a rule of the specification or the structure of the clock tree.
      - medium
      - No RTL change. Copies of the select register merge in synthesis (Yosys merges equal flops, and a ``keep`` on
        the register did not stop it in a trial), so a replicated select would need a clock gate per copy. The flow
-       now sizes scan flops, repairs setup with a 40 ps margin measured from run 3's slack against extraction, and
+       sized scan flops from run 6 to run 6b (undone by row 22), repairs setup with a 40 ps margin measured from run 3's slack against extraction, and
        ends with an ECO on the extracted routed database, which in a trial on run 3's routed block took the worst
        setup slack from -29.4 to +7.8 ps with 24 threshold-voltage swaps and no wire changed.
      - Sign-off setup at SS, func mode.
+   * - 20
+     - Run 6b signed off with hold at FF 5.8 ps short on four SRAM write-data inputs (``store.write_data_q`` to
+       ``wd_in``), which read +5.5 ps at global route. The routed-database ECO could only swap threshold voltages,
+       because a trial that added cells and routed again in the session that had extracted the block took up every
+       net (928,936 markers at 30% of the first pass).
+     - high
+     - Extraction rewrites every wire of the database in memory (431 of 431 routed nets on a small block, and all of
+       run 7a's). The ECO now repairs in a session that writes only a patch list, and ``flow/eco_apply.tcl`` applies
+       it to a fresh copy of the routed database, legalizes the new buffers with every other cell locked, destroys
+       the wires of the changed nets only and routes again, global route first. ``flow/eco_check.tcl`` extracts and
+       times the result. SRAM inputs also get 12 ps more hold margin in the repairs before routing.
+     - Run 7a's ECO (record in ``runs/007-second-round.rst``). Sign-off hold at FF in both modes.
+   * - 21
+     - The balance after the tree sees placement parasitics, and in run 6b the gated retire-register and
+       pass-through branches came out about 20 ps later with routed parasitics, for 91.1 ps of skew at global route
+       and 89.2 ps extracted, against 80.
+     - medium
+     - ``flow/clock_rebalance.tcl`` routes the block globally after the tree and moves every late leaf's driver up the
+       tree, or puts delay buffers ahead of an early one, against the median flop arrival. It has a session of its
+       own, because the resizer stops with EST-0104 after such edits.
+     - Trials 7x1 and 7x2 at global route. ``make skew`` on the extracted final layout.
+   * - 22
+     - Sizing the scan flops, added in run 6 for slew, moved the late clock branches by 7.3 ps and added 863 hold
+       buffers (trial 7e1 against run 7a), because larger flops load their leaves more and launch faster.
+     - medium
+     - Scan flops are no longer sized. Repair_design buffers their loads, and trial 7e1 had no slew, capacitance or
+       setup miss at global route.
+     - Sign-off electrical (slew) and setup at SS.
+   * - 23
+     - Input ports have a 0 ps hold budget from the mean clock arrival, so every port register clocked after the mean
+       needs hold buffers, 1,839 in run 6b, the largest class.
+     - low
+     - The balance aims leaves that hold pass-through flops or registers near a hold miss from an input port 12 ps
+       ahead of the median. The class did not shrink in trial 7x2 (1,837), because its buffers go in at the tree
+       step's repair, before the balance.
+     - Trials 7x2 and 7x3 at global route (``runs/007-second-round.rst``).

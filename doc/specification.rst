@@ -989,6 +989,10 @@ The tree builder alone left 176 ps of skew at SS on the routed block of run 3, s
 flow.
 Each SRAM clock pin gets a buffer of its own, and every clock gate whose branch arrives early gets delay buffers
 ahead of its clock pin, up to the 98th percentile of the flop arrivals.
+A second balance follows on global-route parasitics, after which every leaf whose sinks arrive late moves up the
+tree and every early one gets delay buffers, against the median flop arrival at SS.
+Leaves that hold port registers aim 12 ps ahead of the median, because the input ports have no hold budget against
+the mean clock arrival.
 ``ring_clk`` has a small separate tree for its 82 flops.
 
 

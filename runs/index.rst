@@ -161,3 +161,93 @@ Cells count standard cells with taps, without the eight SRAMs.
      - not run
      - 26,945
      - 67,212
+   * - 7a (`record <007-second-round.rst>`__)
+     - 119445e
+     - global route, clean rebuild of commit 2e8c290 (reproduces run 6b)
+     - +42.0
+     - 0
+     - +5.5
+     - 0
+     - not run
+     - 26,945
+     - 68,358
+   * - 7a
+     - 119445e
+     - detailed route at 8 threads (5 passes, 0 markers, 1 h 31 min); ECO analysis on extracted parasitics
+     - +30.6
+     - 0
+     - -5.8 (FF, both modes in one session)
+     - 0
+     - 0 router markers
+     - 26,945
+     - 66,294 placed
+   * - 7a ECO
+     - 119445e
+     - 19 hold buffers placed, detailed route stopped in its second pass (1,083 markers after the first)
+     - not read
+     - not read
+     - +4.0 (estimate before routing)
+     - not run
+     - 1,083 router markers after pass 0
+     - 26,945
+     - 66,294 placed before the ECO, 19 buffers added
+   * - 7e1 (`record <007-second-round.rst>`__)
+     - 119445e
+     - global route, scan flops not sized (judged only)
+     - +42.2
+     - 0
+     - +6.5
+     - 0
+     - not run
+     - 26,945
+     - 67,528
+   * - 7e2
+     - 119445e
+     - global route, no slew margin from detailed placement on (judged only)
+     - +44.8
+     - 0
+     - +3.8
+     - 0
+     - not run
+     - 26,945
+     - 67,869
+   * - 7e3
+     - 119445e
+     - global route, clock gates not moved to their flops (judged only)
+     - +40.0
+     - 0
+     - +7.1
+     - 0
+     - not run
+     - 26,945
+     - 68,385
+   * - 7x1
+     - 119445e
+     - global route, tree balanced on global-route parasitics, scan flops sized (judged only)
+     - +40.6
+     - 0
+     - +3.5
+     - 0
+     - not run
+     - 26,945
+     - 68,924
+   * - 7x2
+     - 119445e
+     - global route, tree balanced on global-route parasitics, scan flops not sized (judged only)
+     - +40.5
+     - 0
+     - +9.5
+     - 0
+     - not run
+     - 26,945
+     - 67,796
+   * - 7x3
+     - 119445e
+     - global route, as 7x2 with hold repaired at global route only (judged only)
+     - +40.6
+     - 0
+     - +4.2
+     - 0
+     - not run
+     - 26,945
+     - 67,815
