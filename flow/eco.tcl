@@ -9,7 +9,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 3_place.sdc
 set ::clock_tree_built 1
-source $::env(TSU_SDC)
 
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -17,13 +16,6 @@ set block [ord::get_db_block]
 set eco_spef $::env(RESULTS_DIR)/5_4_eco.spef
 set eco_patch $::env(RESULTS_DIR)/5_4_eco_patch.txt
 file delete -force $eco_patch
-
-# Both modes at once
-# Shift paths leave the scan flops by SI, so the scan selects are freed here
-# and the hold repair sees the functional and the shift paths together. Both
-# modes hold scan_en and scan_mode constant, so their own paths are not timed.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-set_false_path -from [get_ports {scan_en scan_mode}]
 
 proc eco_report {label} {
   puts [format "ECO %s: setup %.1f ps (%d endpoints below 0), hold %.1f ps (%d endpoints below 0)" $label \
@@ -46,6 +38,19 @@ if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
 } else {
   read_spef $eco_spef
 }
+
+# Constraints again, on the extracted wires
+# The port budgets count from the mean clock arrival, which the SDC measures
+# as it is read. Read before the SPEF, it put run 8's worst input-port hold
+# at -8.7 ps where sign-off's order gives -7.6.
+source $::env(TSU_SDC)
+
+# Both modes at once
+# Shift paths leave the scan flops by SI, so the scan selects are freed here
+# and the hold repair sees the functional and the shift paths together. Both
+# modes hold scan_en and scan_mode constant, so their own paths are not timed.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_false_path -from [get_ports {scan_en scan_mode}]
 eco_report "before repair"
 
 if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {

@@ -147,9 +147,49 @@ dict for {name -} $touched {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 puts "ECO apply: $added buffers placed, [dict size $touched] nets changed, $destroyed of them had wires"
 
+# Detailed route of the changed nets
+# The router can stop with DRT-1231 on an untouched net whose pin lost its
+# access point next to a new buffer (run 8: a scan flop's SE pin). Those nets
+# lose their wires too, and the router runs again.
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$::env(TSU_ECO_ROUTE_ARGS)
+set log_file $::env(LOG_DIR)/[expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_5_eco_apply"}].log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$::env(TSU_ECO_ROUTE_ARGS)} message]} {
+    break
+  }
+  if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set log [open $log_file]
+  set text [read $log]
+  close $log
+  set freed 0
+  foreach {- pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set index [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$index - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO apply: no cell $inst_name for the pin without access point"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$index + 1}] end]] getNet]
+    if {$net ne "NULL" && ![dict exists $touched [$net getName]]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set touched [$net getName] 1
+      dict unset kept [$net getName]
+      incr freed
+    }
+  }
+  if {$freed == 0} {
+    error "ECO apply: detailed route stopped with DRT-1231 and no new pin was found in $log_file"
+  }
+  puts "ECO apply: detailed route stopped on a pin without access point, $freed more nets lose their wires (attempt $attempt)"
+}
 
 set rerouted {}
 dict for {name entries} $kept {

@@ -6,9 +6,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 3_place.sdc
 set ::clock_tree_built 1
-source $::env(TSU_SDC)
-unset_case_analysis [get_ports {scan_en scan_mode}]
-set_false_path -from [get_ports {scan_en scan_mode}]
 
 set spef $::env(RESULTS_DIR)/5_6_eco_check.spef
 define_process_corner -ext_model_index 0 X
@@ -21,6 +18,11 @@ if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
 } else {
   read_spef $spef
 }
+
+# Constraints on the extracted wires, so that the port budgets follow them
+source $::env(TSU_SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_false_path -from [get_ports {scan_en scan_mode}]
 
 puts [format "ECO after patch, extracted: setup %.1f ps (%d endpoints below 0), hold %.1f ps (%d endpoints below 0)" \
   [sta::worst_slack -max] [sta::endpoint_violation_count max] \

@@ -30,8 +30,6 @@ foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_FF_nldm_*.lib*] {
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-source $::env(HOLD_SDC)
 source $platform/setRC.tcl
 
 if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
@@ -46,6 +44,12 @@ if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
 } else {
   fail "no SPEF given and no global routing in the database"
 }
+
+# Constraints after the parasitics
+# The port budgets count from the mean clock arrival, which the SDC measures
+# as it is read, so it is read once the wires are known, as sign-off does.
+set ::clock_tree_built 1
+source $::env(HOLD_SDC)
 
 # Classes
 # SRAM input: the endpoint is an SRAM pin. Scan link: the endpoint is a scan
