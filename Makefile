@@ -221,9 +221,10 @@ layout-check: $(BUILD)/final.odb $(BUILD)/floorplan.odb
 # input breaks, with that item's line in its output, and on nothing else
 EXPECT := tests/cases/expect_failure.sh
 VIEWS_CASES := $(BUILD)/views_cases
-bad-inputs: $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/scan_chains.txt $(RESULTS)/6_final.gds \
+bad-inputs: $(RESULTS)/4_1_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/scan_chains.txt $(RESULTS)/6_final.gds \
   $(RESULTS)/6_final.spef $(BUILD)/final.odb $(BUILD)/floorplan.odb $(BUILD)/views/README
-	SKEW_BASE_DB=$(RESULTS)/4_cts.odb SKEW_BAD_DB=$(BUILD)/skew_late_sram.odb \
+	# The tree step's database, since the balance after it leaves route guides that the skew script would read
+	SKEW_BASE_DB=$(RESULTS)/4_1_cts.odb SKEW_BAD_DB=$(BUILD)/skew_late_sram.odb \
 	  openroad -exit -no_splash tests/cases/skew_late_sram.tcl
 	$(EXPECT) -e '^CLOCK SKEW FAIL slow: core_clk skew [0-9.]+ ps over' \
 	  -e '^CLOCK SKEW FAIL fast: core_clk skew [0-9.]+ ps over' \

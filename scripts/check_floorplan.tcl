@@ -320,14 +320,15 @@ check "scan flops" [expr {$unscanned == 0 && [dict size $scan_flops] > 0}] \
 
 # Next link of a chain: the scan flops whose SI the net reaches, directly or
 # through the buffers and inverters that repair put on the link, and whether
-# it reaches the chain's scan_out
+# it reaches the chain's scan_out. Run 8 put eight buffers between chain 8's
+# last flop and its scan_out buffer, so the walk goes 32 levels deep.
 proc scan_link {net scan_out} {
   global scan_flops
   set reached 0
   set successors {}
   set nets [list $net]
   set seen {}
-  for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+  for {set level 0} {$level < 32 && [llength $nets]} {incr level} {
     set next_nets {}
     foreach net $nets {
       if {$net eq "NULL" || [dict exists $seen $net]} continue
