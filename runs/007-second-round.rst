@@ -143,54 +143,59 @@ Hold at global route against extraction, by class
 
 ``scripts/hold_classes.tcl`` writes each endpoint's worst hold slack at FF in func mode with its class, and
 ``scripts/hold_correlation.py`` compares the global-route estimate with the extraction of the same run.
-On run 7a, both from the same database, over the endpoints whose extracted slack is below 30 ps:
+The SDC is read after the parasitics, as sign-off reads it, because the port budgets count from the mean clock
+arrival that the SDC measures as it is read; a first version read it before them and put the input-port class's
+95th percentile at 12.7 ps on run 7a.
+Over the endpoints whose extracted slack is below 30 ps:
 
-.. list-table:: Hold slack lost from global route to extraction, run 7a, FF, func (ps)
+.. list-table:: Hold slack lost from global route to extraction, FF, func (ps): median, 95th percentile, largest
    :header-rows: 1
 
    * - class
-     - endpoints
-     - median
-     - 95th percentile
-     - largest
+     - run 7a endpoints
+     - run 7a
+     - run 8 endpoints
+     - run 8
    * - SRAM inputs
      - 187
-     - 8.87
-     - 15.91
-     - 20.17
+     - 8.87 / 15.91 / 20.17
+     - 32
+     - 7.78 / 18.20 / 22.84
    * - input ports
-     - 455
-     - 5.33
-     - 12.72
-     - 15.78
+     - 534
+     - 1.40 / 8.74 / 11.86
+     - 603
+     - 0.79 / 8.95 / 11.52
    * - pass-through
-     - 781
-     - 6.31
-     - 9.21
-     - 11.80
+     - 782
+     - 2.46 / 5.31 / 7.87
+     - 728
+     - 1.36 / 4.76 / 8.94
    * - other func paths
-     - 3,986
-     - 0.98
-     - 6.34
-     - 11.12
+     - 3,915
+     - 0.97 / 6.35 / 10.75
+     - 3,828
+     - 0.90 / 4.44 / 11.82
    * - scan links
      - 9,115
-     - 0.48
-     - 1.84
-     - 29.29
+     - 0.48 / 1.84 / 25.37
+     - 9,099
+     - 0.49 / 1.84 / 10.69
 
-Every endpoint gets the repair's 10 ps margin (``HOLD_SLACK_MARGIN``), which covers the 95th percentile of the
-scan-link, func and pass-through classes.
-The SRAM inputs lose up to 20.2 ps and get 12 ps more (``flow/hold_margins.tcl``), for 22 ps in all.
-That margin was set from run 6b's four worst SRAM inputs (11.3 ps lost) before this table existed, and the release
-run was started with it; the table confirms it for the largest loss.
-The input-port class loses up to 12.7 ps at the 95th percentile, 2.7 ps more than its margin, and has no extra margin
-in the release run; the ECO repairs what extraction shows there.
+Every endpoint gets the repair's 10 ps margin (``HOLD_SLACK_MARGIN``), which covers the 95th percentile of every
+class but the SRAM inputs.
+The SRAM inputs lose up to 20 to 23 ps and get 12 ps more (``flow/hold_margins.tcl``), for 22 ps in all.
+That margin was set from run 6b's four worst SRAM inputs (11.3 ps lost) before this table existed, and run 8 was
+started with it. In run 8 only 32 SRAM inputs came within 30 ps of a miss and none missed.
+The input ports lose up to 11.5 ps, and run 8's misses before its ECO were nearly all there (19 of 21 endpoints, the
+factor skid buffer's flops behind ``fac_data``, worst -7.6 ps). The flow's own repair sessions read the SDC before
+their parasitics too, which moves the port budgets by a few ps, so the next step for this class is the SDC order in
+the repair sessions and then a class margin.
 The scan links in shift mode could not be timed this way, because OpenSTA passes no clock edge through a clock gate
 whose test enable is held at 1, so shift mode leaves most registers untimed in the flow's own sessions (the
 sign-off times them). The scan-link row is the same paths timed in func mode, where the gates are free.
-Run 3's databases no longer exist, so the table is run 7a's alone.
-The extracted worst is -5.76 ps on ``store.sram.buf0_bank2/wd_in[45]``, equal to run 6b's sign-off.
+Run 3's databases no longer exist, so the table has runs 7a and 8.
+Run 7a's extracted worst is -5.76 ps on ``store.sram.buf0_bank2/wd_in[45]``, equal to run 6b's sign-off.
 
 The ECO trial of run 6
 ======================

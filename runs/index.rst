@@ -181,7 +181,7 @@ Cells count standard cells with taps, without the eight SRAMs.
      - 0 router markers
      - 26,945
      - 66,294 placed
-   * - 7a ECO
+   * - 7a ECO (first try)
      - 119445e
      - 19 hold buffers placed, detailed route stopped in its second pass (1,083 markers after the first)
      - not read
@@ -251,3 +251,24 @@ Cells count standard cells with taps, without the eight SRAMs.
      - not run
      - 26,945
      - 67,815
+   * - 8 (`record <008-release.rst>`__)
+     - 119445e
+     - global route, clean checkout (release run)
+     - +41.5
+     - 0
+     - +8.3
+     - 0
+     - not run
+     - 26,945
+     - 67,765
+   * - 8
+     - 119445e
+     - detailed route (12 threads, 0 markers, 58 min), ECO given up after two router stops (DRT-1231), GDS, whole
+       sign-off run (extracted)
+     - +6.4
+     - 0
+     - -7.6 (func and shift, FF, 21 endpoints)
+     - 0
+     - clean (sign-off routing, DRC, LVS)
+     - 26,945
+     - 65,701
