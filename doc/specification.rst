@@ -354,7 +354,8 @@ Pass-through
 
 The fetcher's bus (``bus_in_valid``, ``bus_in_data[511:0]``, west) reaches ``bus_out_*`` on the east edge through two
 flop stages, and the credit return ``crd_in[3:0]`` (east) reaches ``crd_out[3:0]`` (west) through two stages.
-Stage 1 sits at the input edge and stage 2 at the output edge, so the wire across the block gets a whole cycle.
+The wire across the block gets a whole cycle between the two stages, wherever placement puts them along the bit's
+straight run (Floorplan, Pass-through band).
 The data flops are clock-gated by the valid of their stage, so ``bus_out_data`` only means something while
 ``bus_out_valid`` is high.
 
@@ -805,10 +806,10 @@ because each row there carries its flops' wires from the pins as well as those t
 Left free, the flops can sit anywhere on a bit's straight run without adding wire length, so nothing holds stage 2 at
 the east edge.
 
-The figures below are from run 7a at global route, the rebuild of commit 2e8c290 that reproduces run 6b, measured by
-``scripts/band_cuts.tcl`` on the route guides.
+The figures below are from run 8's final database, the release run, measured by ``scripts/band_cuts.tcl`` on
+the routed wires.
 
-.. list-table:: Stage flops in run 7a (cell centres, um)
+.. list-table:: Stage flops in run 8 (cell centres, um)
    :header-rows: 1
 
    * - flops
@@ -818,9 +819,9 @@ The figures below are from run 7a at global route, the rebuild of commit 2e8c290
      - x max
    * - stage 1, ``first_data`` and ``first_valid``
      - 513
-     - 3.5
+     - 3.3
      - 27.7
-     - 90.8
+     - 90.3
    * - stage 2, ``bus_out_data`` and ``bus_out_valid``
      - 513
      - 8.1
@@ -833,17 +834,17 @@ The figures below are from run 7a at global route, the rebuild of commit 2e8c290
      - 175.6
    * - stage 2 credits, ``crd_out``
      - 4
-     - 25.0
+     - 25.1
      - 32.5
-     - 35.8
+     - 35.5
 
-Stage 1 gathers near the west pins, with 490 of its 513 flops west of x = 60 um.
-Stage 2 is spread along the whole band, with half of it east of x = 100 um and 81 flops east of x = 190 um.
-Both data stages fill the band's height (y 2.0 to 30.4 um).
-The credit flops sit at its top (y 30.1 to 30.6 um), level with the highest pins, and the credit wires between the two
-stages run just above the band (y 32.5 to 38.2 um).
+Stage 1 gathers near the west pins, with 491 of its 513 flops west of x = 60 um.
+Stage 2 is spread along the whole band, with about half of it east of x = 100 um and 81 flops east of x = 190 um.
+Both data stages fill the band's height (y 1.8 to 30.4 um).
+The credit flops sit at its top (y 30.1 to 30.6 um), level with the highest pins, and in run 7a's route guides the
+credit wires between the two stages ran just above the band (y 32.5 to 38.2 um).
 
-.. list-table:: Nets across vertical cuts in the band, run 7a at global route
+.. list-table:: Nets across vertical cuts in the band, run 8, routed
    :header-rows: 1
 
    * - cut x (um)
@@ -853,93 +854,94 @@ stages run just above the band (y 32.5 to 38.2 um).
      - other nets
      - total
    * - 1.71
-     - 513
+     - 516
      - 0
      - 4
      - 0
-     - 517
+     - 520
    * - 21.66
      - 295
-     - 200
-     - 65
-     - 25
-     - 585
+     - 205
+     - 64
+     - 30
+     - 594
    * - 41.61
-     - 117
-     - 244
+     - 118
+     - 238
      - 120
-     - 46
-     - 527
+     - 44
+     - 520
    * - 61.56
-     - 19
-     - 275
-     - 179
-     - 214
-     - 687
+     - 16
+     - 279
+     - 182
+     - 217
+     - 694
    * - 81.51
      - 5
-     - 264
-     - 183
+     - 268
+     - 187
      - 307
-     - 759
+     - 767
    * - 101.46
      - 0
-     - 205
-     - 235
-     - 320
-     - 760
+     - 202
+     - 239
+     - 326
+     - 767
    * - 121.41
      - 0
-     - 184
-     - 245
-     - 243
-     - 672
+     - 183
+     - 248
+     - 234
+     - 665
    * - 141.36
      - 0
      - 175
-     - 255
-     - 243
-     - 673
+     - 257
+     - 237
+     - 669
    * - 161.88
      - 2
-     - 131
-     - 304
-     - 231
-     - 668
+     - 134
+     - 307
+     - 233
+     - 676
    * - 181.83
      - 4
-     - 59
-     - 398
-     - 186
-     - 647
+     - 57
+     - 399
+     - 184
+     - 644
    * - 201.78
-     - 4
+     - 6
      - 0
-     - 485
+     - 490
      - 0
-     - 489
+     - 496
    * - 202.92
-     - 3
+     - 4
      - 0
      - 513
      - 0
-     - 516
+     - 517
 
 The cuts are on gcell edges every 20 um from the west core edge, and the last is at the east core edge.
 A net counts once at a cut, whichever layers it crosses on.
 The credit return is counted with the bus, so its wires from stage 2 to ``crd_out`` are the 4 at the west edge and
-those from ``crd_in`` to stage 1 are the 3 or 4 near the east edge.
+those from ``crd_in`` to stage 1 are the few near the east edge.
 Each segment includes its buffers and inverters.
-From each west pin a bit passes a port buffer and about three hold buffers (517 and 1,628 in all) before stage 1, so
+From each west pin a bit passes a port buffer and about three hold buffers (517 and 1,716 in all) before stage 1, so
 the input side still has 295 nets across x = 21.66 um.
 A bit crosses a cut on more than one net wherever its buffers and flops sit on both sides of it, and the pass-through
-count at a cut peaks at 560 there, above the 517 wires.
+count at a cut peaks at 564 there, above the 517 wires.
 
 Each cut has 633 M4 tracks and 475 M6 tracks in the band, and the six VDD and VSS strap pairs on M6 take 72 of them,
 which leaves 1,036 on the two layers.
-The global router also uses M2, where 675 tracks are clear of the followpin rails, and puts most other nets there.
-The pass-through nets take 54% of the free M4 and M6 tracks at their peak, and the busiest cut (x = 101.46 um) takes
-44% of the free M2, M4 and M6 tracks.
+The router also uses M2, where 675 tracks are clear of the followpin rails, and puts most other nets there.
+The pass-through nets take 54% of the free M4 and M6 tracks at their peak, and the busiest cuts (x = 81.51 and
+101.46 um) take 45% of the free M2, M4 and M6 tracks.
+Run 7a's route guides gave nearly the same table (peak 560 at x = 21.66 um).
 
 
 Pins
