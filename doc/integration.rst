@@ -12,8 +12,9 @@ These notes say what the chip must give each copy and what it gets back.
 The ports and their behaviour are specified in the interface specification, and the block's design in the
 specification.
 
-Every figure below comes from the routed and extracted database of run 3 (RTL 119445e), unless another run is named.
-The timing figures measured on the views themselves are recorded in the run record *Views read-back on run 3*.
+Every figure below comes from the routed and extracted database of run 8, the release run of release 1.1 (RTL
+119445e, flow of commit afb0175), unless another run is named.
+The timing figures measured on the views themselves are recorded in the run record *Views read-back on run 8*.
 The block is not signed off (see the last section).
 
 
@@ -23,8 +24,8 @@ Hand-off views
 ``make views`` builds the views from the final database into ``build/tsu/views`` with ``scripts/views.sh``, and reads
 each one back once with the tool that uses it.
 The folder holds a README that lists the files again.
-Read together by OpenSTA at SS, ``tsu.v``, ``tsu.spef`` and ``tsu_func.sdc`` give the same worst setup slack as run 3's
-sign-off (-29.39 ps).
+Read together by OpenSTA at SS, ``tsu.v``, ``tsu.spef`` and ``tsu_func.sdc`` give the same worst setup slack as run 8's
+sign-off (+6.43 ps).
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +64,7 @@ Each budget is the delay outside the block, counted from the mean clock arrival 
 (see Clocks).
 Every input goes first into a flop and every output comes from a flop.
 
-.. list-table:: Signal pins in run 3 (x from the west edge, y from the south edge)
+.. list-table:: Signal pins in run 8 (x from the west edge, y from the south edge)
    :header-rows: 1
    :widths: 9 30 7 9 19 13 13
 
@@ -127,7 +128,7 @@ Every input goes first into a flop and every output comes from a flop.
      - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``
      - 4
      - M5
-     - x 102.2 to 102.3
+     - x 99.8 to 104.4
      - 
      - see Clocks and Resets
 
@@ -138,11 +139,9 @@ In shift every port has 4 ns in and out against the 10 ns clocks.
 The pin placer sets the exact positions within regions that ``flow/pins.tcl`` fixes, so they can move between runs.
 The regions (fractions of the die width, from the west) are north 0.10 to 0.90 for the streams, and south 0.03 to 0.18
 for scan, 0.20 to 0.45 for ``vin``, 0.51 to 0.54 for the resets, 0.55 to 0.80 for ``vout`` and 0.82 to 0.97 for the ring.
-``core_clk`` is at the centre of the south edge.
+``core_clk`` is at the centre of the south edge and ``ring_clk`` 2.4 um west of it.
 The pass-through pins take every second M4 and M6 track from 1 um above the core's bottom edge, in bit order, at the
 same heights on both edges.
-The flow of the current commit moves ``ring_clk`` 2.4 um west of ``core_clk`` and the resets into their region at
-0.51, so run 3's LEF is final only for the other pins.
 
 
 Supplies
@@ -158,10 +157,10 @@ Every stripe of both rails must be connected.
 
 The static IR drop limit of the specification is 2% per rail (14 mV of the 0.7 V supply), and it covers the block and
 the chip together, because their drops add.
-Run 3's sign-off measured the block's own share with ideal supplies at all 19 M9 stripes of each rail, on the workload
+Run 8's sign-off measured the block's own share with ideal supplies at all 19 M9 stripes of each rail, on the workload
 activity of the testbench, with each SRAM counted at 2.0 mW.
 
-.. list-table:: Static IR drop (run 3 sign-off, ir section)
+.. list-table:: Static IR drop (run 8 sign-off, ir section)
    :header-rows: 1
    :widths: 12 20 22 46
 
@@ -170,20 +169,20 @@ activity of the testbench, with each SRAM counted at 2.0 mW.
      - Share of the 14 mV limit
      - Left to the chip's grid at the block's M9 pins
    * - VDD
-     - 4.65 mV (0.66%)
-     - 33%
-     - 9.35 mV (1.34%)
+     - 5.06 mV (0.72%)
+     - 36%
+     - 8.94 mV (1.28%)
    * - VSS
-     - 4.07 mV (0.58%)
-     - 29%
-     - 9.93 mV (1.42%)
+     - 4.35 mV (0.62%)
+     - 31%
+     - 9.65 mV (1.38%)
 
-The chip's grid must therefore hold every ``VDD`` stripe within 9.35 mV below the supply and every ``VSS`` stripe within
-9.93 mV above ground, while the block draws its 67.3 mW (about 96 mA at 0.7 V, run 3's sign-off power on the workload
+The chip's grid must therefore hold every ``VDD`` stripe within 8.94 mV below the supply and every ``VSS`` stripe within
+9.65 mV above ground, while the block draws its 68.0 mW (about 97 mA at 0.7 V, run 8's sign-off power on the workload
 at TT).
 The power and the drop rest on the SRAMs' stated 2.0 mW and on fakeram's typical-only view, so both are estimates.
-The block's worst points were a core_clk delay buffer at (123.66, 92.07) um on ``VDD`` and a core_clk leaf buffer at
-(49.41, 92.88) um on ``VSS``.
+The worst point of both rails is the clock balance cell ``clock_balance_5111871``, at (72.93, 92.61) um on ``VDD``
+and (72.93, 92.88) um on ``VSS``.
 
 
 Clocks
@@ -192,17 +191,17 @@ Clocks
 ``core_clk`` runs at 1.0 GHz in the functional mode, and ``ring_clk`` at 50 MHz, asynchronous to it.
 In scan shift both run at 100 MHz.
 Both pins are on M5 on the south edge and are marked ``USE CLOCK`` in the LEF.
-Each clock has one tree inside the block, and the latest ``core_clk`` sink is an SRAM clock pin.
+Each clock has one tree inside the block.
 
 The insertion delays below are measured from each clock pin with an ideal edge at the pin, with the extracted
 parasitics and no OCV derate.
 The minimum and maximum are the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` for a rising edge.
 The budget reference is the mean arrival over the flops (SRAMs and clock gates left out), which is the latency that
 the port budgets assume.
-The maximum ``core_clk`` delay ends at an SRAM clock pin, whose load comes from fakeram's typical-only view, so it is
-an estimate.
+The eight SRAM clock pins, whose load comes from fakeram's typical-only view, arrive within the flops' range
+(364.6 to 390.7 ps at SS and 221.5 to 241.1 ps at FF), so the maximum ends at a flop.
 
-.. list-table:: Clock insertion delay from the pin (run 3, ps)
+.. list-table:: Clock insertion delay from the pin (run 8, ps)
    :header-rows: 1
    :widths: 16 12 18 18 20 16
 
@@ -214,40 +213,43 @@ an estimate.
      - Pin load (fF)
    * - core_clk
      - SS
-     - 246.7
-     - 326.4
-     - 434.7 (estimate)
-     - 12.30
+     - 334.2
+     - 361.8
+     - 429.1
+     - 12.06
    * - core_clk
      - FF
-     - 151.9
-     - 199.2
-     - 313.7 (estimate)
-     - 12.76
+     - 204.3
+     - 220.3
+     - 252.0
+     - 12.52
    * - ring_clk
      - SS
-     - 122.3
-     - 128.6
-     - 136.1
-     - 10.91
+     - 120.3
+     - 128.3
+     - 135.7
+     - 10.01
    * - ring_clk
      - FF
-     - 76.2
-     - 80.0
-     - 84.5
-     - 11.37
+     - 75.2
+     - 79.7
+     - 83.9
+     - 10.47
 
 Here is how a budget reads at SS.
-The block's flops see ``core_clk`` about 326 ps after it reaches the pin.
-A fetcher flop clocked at the moment ``core_clk`` reaches the block's pin therefore launches 326 ps ahead of the
-budget's reference, and its clock-to-output delay and wire to ``fac_data`` may take up to 450 + 326 = 776 ps.
+The block's flops see ``core_clk`` about 362 ps after it reaches the pin.
+A fetcher flop clocked at the moment ``core_clk`` reaches the block's pin therefore launches 362 ps ahead of the
+budget's reference, and its clock-to-output delay and wire to ``fac_data`` may take up to 450 + 362 = 812 ps.
 A chip that times the block with the Liberty models and propagated clocks gets this from the models' clock tree paths
 and needs no such figure.
 
-The core_clk skew inside the block was 176.3 ps at SS and 155.6 ps at FF in run 3 (``make skew``, whose mean of
-360.3 ps at SS includes the SDC's BUFx4 driver at the pin), against the specification's 80 ps.
-The flow of the current commit balances the tree (run 4, 64.5 ps at global route), which also moves the insertion
-delay up (mean 439.9 ps at SS in run 4 at global route, with the driver), so the table above changes with the next routed run.
+The core_clk skew inside the block is 82.7 ps at SS and 41.4 ps at FF over the 10,023 flop and SRAM clock pins
+(``make skew``, whose flop mean of 395.5 ps at SS includes the SDC's BUFx4 driver at the pin), against the
+specification's 80 ps.
+The sign-off's clocks check reads 78.7 ps.
+The latest flops are the operand registers of slot 0 in window entry 2 (455.0 ps at SS with the driver), on a gated
+branch that the balance left late, and the earliest are stage-2 pass-through flops (372.4 ps), which the balance
+places ahead as port registers.
 
 
 Resets
@@ -285,8 +287,8 @@ node while requests are in flight on the chain.
 In the functional SDC every path from a reset pin is bounded to 1 ns, with no hold check.
 The functional models carry each pin as a recovery arc on the rising edge against its own clock pin and have no
 removal arc.
-The arc's negative value lets the release arrive after the clock edge at the pin: up to 350.8 ps at SS and 212.4 ps at
-FF for ``core_rst_n``, and 123.7 ps and 76.7 ps for ``ring_rst_n``.
+The arc's negative value lets the release arrive after the clock edge at the pin: up to 358.1 ps at SS and 214.6 ps at
+FF for ``core_rst_n``, and 111.8 ps and 70.1 ps for ``ring_rst_n``.
 A release that misses the window costs one more clock edge, as the specification allows.
 Both pins must stay high through every scan shift (see Scan).
 
@@ -302,8 +304,8 @@ reset, and the outputs follow their inputs once the clock has run for two cycles
 their stage.
 
 Stage 1 sits at the input edge and stage 2 at the output edge, so the 517 wires across the block get a whole cycle.
-In run 3 the worst stage-to-stage path had 648.5 ps of setup slack at SS and 20.2 ps of hold slack at FF, nominal
-(608.0 ps and 11.2 ps with 5% OCV).
+In run 8 the worst stage-to-stage path had 635.5 ps of setup slack at SS and 19.3 ps of hold slack at FF, nominal
+(588.3 ps and 12.4 ps with 5% OCV).
 The chip sees the stages only through the input arcs of ``bus_in_*`` and ``crd_in`` and the clock-to-output arcs of
 ``bus_out_*`` and ``crd_out``.
 
@@ -331,7 +333,7 @@ Scan
 The block has nine scan chains.
 Every flop is on a chain except the two asynchronous stages of each reset synchronizer.
 
-.. list-table:: Chains of run 3 (``tsu_scan_chains.txt``)
+.. list-table:: Chains of run 8 (``tsu_scan_chains.txt``)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -358,7 +360,7 @@ before the first shift edge until after the last.
 ``scan_mode`` bypasses the reset synchronizers, so that in capture the reset pins act directly as the domains'
 synchronous resets.
 In the functional mode the chip ties ``scan_en`` and ``scan_mode`` low.
-Run 3's scan shift simulation passed on all nine chains.
+Run 8's scan shift simulation passed on all nine chains.
 Only the shift mode has constraints, so capture timing and the switch of ``scan_en`` between shift and capture are
 not signed off.
 
@@ -384,14 +386,14 @@ The setup and hold arcs expect the chip's timer to add the models' clock tree pa
 which OpenSTA does for a propagated clock only, so the chip must time the block with its clocks propagated.
 With an ideal clock the read-back of run 3 was off by exactly the clock tree paths (246.7 ps on the worst input setup
 at SS).
-Read back with propagated clocks, the models matched the flat database to 0.0 ps on every worst input setup, input
+Read back with propagated clocks, the models matched the flat database to 0.01 ps on every worst input setup, input
 hold and clock-to-output maximum, at SS and FF and in both modes.
 
 Each model has a min library beside it, named with ``_min`` at the end (``tsu_func_ss_min.lib`` for
 ``tsu_func_ss.lib``), and the chip must read it for its min analysis, with ``read_liberty -min`` in OpenSTA or as
 the early library of the corner in other timers.
 ``write_timing_model`` builds every clock-to-output table from the latest path to the output, so with the model alone
-a hold check at a chip register fed by the block is optimistic (by up to 19.8 ps at SS in run 6b).
+a hold check at a chip register fed by the block is optimistic (by up to 28.0 ps at SS in run 8, on ``scan_out[7]``).
 The min library is the same model with each clock-to-output table moved earlier by the gap between the latest and
 the earliest nominal arrival at that output from the same clock edge, both taken from the paths at the output that
 ``write_timing_model`` reads.
@@ -409,9 +411,10 @@ The reset pins are left out of the per-port setup comparison, because their 1 ns
 models can't carry.
 
 The arcs are nominal, and the chip's own derates do not reproduce the block's internal OCV.
-With 5% OCV and an ideal edge, the flat block had -0.83 ps of hold slack at FF on ``fac_data[203]`` (19.92 ps nominal).
-The sign-off, with its BUFx4 drivers, met hold there, and the chip's own driver and wire delay cover it in the same
-way.
+With 5% OCV and an ideal edge, the flat block had -12.88 ps of hold slack at FF on ``fac_data[220]`` (11.57 ps
+nominal).
+The sign-off, with its BUFx4 drivers, still missed hold there by 7.6 ps (see the last section), so at FF the chip's
+driver and wire must add at least 12.9 ps to ``fac_data`` to close it.
 No boundary path passes through an SRAM, so no arc rests on fakeram's view apart from the clock tree maximum.
 
 The constraint files are OpenSTA's resolved form of ``constraints/func.sdc`` and ``constraints/shift.sdc``, with both
@@ -442,19 +445,15 @@ What is not signed off
 ======================
 
 The block is not signed off.
-Run 3's sign-off ended OPEN, and these misses stand in ``signoff/pending``:
+Run 8's sign-off ended OPEN on slack, and these misses stand in ``signoff/pending``:
 
-- setup at SS in the functional mode, -29.4 ps on 35 of 20,963 endpoints (gather window head pointer to the retire
-  operand select);
-- the reset synchronizers' removal in shift (-100.6 ps at SS) and one shift hold path (-1.1 ps at FF), both from the
-  reset pins, which the current constraints hold high in shift;
-- core_clk skew of 176.3 ps at SS against 80 ps, a port-register spread of 53.1 ps against 50 ps, and 85.1 ps of clock
-  slew at TT on six pass-through credit flops against 60 ps;
-- 31 data pins over the 0.32 ns slew limit at SS, and no port buffer on ``scan_in[8]`` and ``scan_out[0..3]``.
+- hold at FF, -7.6 ps in the functional and the shift mode on 21 endpoints, 19 of them flops of the factor skid
+  buffer behind ``fac_data`` (worst ``fac_data[220]``), one a stage-1 pass-through flop and one a scan link from
+  ``scan_in[3]``, because the ECO that had planned 47 hold buffers for them could not finish its route;
+- core_clk skew of 82.7 ps at SS against 80 ps (``make skew``).
 
-The README also lists the stage-2 pass-through flops, which spread toward the centre instead of the south-east
-column, and the hold buffers (4,882 in run 3), most of them for the SRAMs' hold at their inputs.
-The flow of the current commit adds the clock balance of run 4 and moves the ``ring_clk`` and reset pins, and it has
-not been routed or signed off yet.
-These views will be built again from its routed database, and the pin positions and clock figures above will change
-with it.
+Every other check passed, among them setup at SS (+6.4 ps), clock slew at TT (53.2 ps against 60 ps), the
+port-register spread (22.2 ps against 50 ps), the data pins' slew and the port buffers.
+Run 8 has 5,383 hold buffers, inserted at the tree step and at global route, about a third of them at input ports.
+In run 3 the stage-2 pass-through flops spread toward the centre instead of the south-east column, and their
+placement was not checked again on run 8.
