@@ -119,6 +119,38 @@ more hold buffers; the path was not read in this session.
      - 68.1, 0.60%
      - 68.0, 0.72%
 
+Skew from the tree step to extraction
+=====================================
+
+.. list-table:: core_clk skew by ``scripts/clock_skew.sh``, SS / FF (ps)
+   :header-rows: 1
+
+   * - stage
+     - parasitics
+     - run 6b (run 7a's rebuild before routing)
+     - run 8
+   * - tree step (``4_1_cts.odb``)
+     - placement, clock wires on M5
+     - 83.5 / 54.3
+     - 75.7 / 51.5
+   * - global route (``5_1_grt.odb``)
+     - global route
+     - 91.1 / 60.0
+     - 78.9 / 39.5
+   * - final
+     - extracted
+     - 89.2 / 52.9
+     - 82.7 / 41.4
+
+From global route to extraction the skew at SS moved by -1.9 ps in run 6b and +3.8 ps in run 8, so a skew read at
+global route needs about 4 ps of margin against the 80 ps limit, and run 8's 78.9 ps had 1.1.
+From the tree step to global route run 6b lost 7.6 ps, which the second balance was made to take back; run 8's balance
+session read 88.4 ps of spread before its edits and 85.5 after (both in its own session, slow corner with both
+corners loaded), and the global-route stage then read 78.9 ps.
+Trial 7x3, which repairs hold only after the balance, read 46.7 ps at global route from the same flow's placement,
+so the tree step's repair and the detailed placement after it are the likeliest cause of run 8's late window branch.
+That was not traced further, and 7x3 was not routed.
+
 Own checks
 ==========
 
@@ -157,7 +189,23 @@ The other two failures were faults of the checks:
 Commit 2b7bb4e holds both fixes, and ``make bad-inputs`` and ``make layout-check`` ran again from it on the same
 build:
 
-@@RERUN@@
+.. code-block:: text
+
+   make bad-inputs (exit 0), the line each bad input was caught on:
+     CLOCK SKEW FAIL slow: core_clk skew 205.7 ps over 10023 flop and SRAM clock pins, limit 80 ps, parasitics estimated
+     SLVT SHARE FAIL: 39.32% of 65701 standard cells are SLVT, limit 35%
+     chain 3  core_clk  length 1252  true  flush 1251  bits 6261  mismatches 4431  unknown 0  FAIL
+     test.workload: ERROR 1564000 ps: window entry 2: flag gate enable 1, expected 0 (...)
+     test.workload: ERROR 1570000 ps: operand arrival: conflict-free operand in entry 1 slot 0 arrived 7 cycles ...
+     FAIL supply connections: 1180 cell or SRAM supply pins off the VDD and VSS nets
+     VIEWS FAIL constraints: 1 register clock pins get no clock arrival in func, for example ...
+     VIEWS FAIL layout: net VDD has an M9 shape outside the supply pins, so M9 can't be left open
+     VIEWS FAIL: no ICG fall-arc condition found in .../asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib
+     VIEWS FAIL model read-back: func/FF output min vout_data[40]: 5.00 ps later than flat timing (model 47.21, ...)
+     BAD INPUT NOT CAUGHT: the check failed (exit 1) but printed no line matching '^CLOCK SKEW FAIL slow: ...'
+   make layout-check: 15 passed, 0 failed
+
+The last line is the wrapper's own bad input, a check that fails for another reason than the one asked for.
 
 ``make views`` ran inside ``make bad-inputs`` and read every view back (``runs/views-readback-run8.rst``).
 ``signoff run --release`` was not run, since items are open.
