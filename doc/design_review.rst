@@ -197,7 +197,9 @@ changes to the flow's structure that followed.
        it to a fresh copy of the routed database, legalizes the new buffers with every other cell locked, destroys
        the wires of the changed nets only and routes again, global route first. ``flow/eco_check.tcl`` extracts and
        times the result. SRAM inputs also get 12 ps more hold margin in the repairs before routing.
-     - Run 7a's ECO (record in ``runs/007-second-round.rst``). Sign-off hold at FF in both modes.
+     - Run 7a's ECO (``runs/007-second-round.rst``) and run 8's (``runs/008-release.rst``), whose routes had not
+       finished: run 8's stopped twice on pins without an access point (DRT-1231). Sign-off hold at FF in both modes,
+       where run 8 missed by 7.6 ps on input ports and no longer on the SRAM inputs.
    * - 21
      - The balance after the tree sees placement parasitics, and in run 6b the gated retire-register and
        pass-through branches came out about 20 ps later with routed parasitics, for 91.1 ps of skew at global route
@@ -206,7 +208,8 @@ changes to the flow's structure that followed.
      - ``flow/clock_rebalance.tcl`` routes the block globally after the tree and moves every late leaf's driver up the
        tree, or puts delay buffers ahead of an early one, against the median flop arrival. It has a session of its
        own, because the resizer stops with EST-0104 after such edits.
-     - Trials 7x1 and 7x2 at global route. ``make skew`` on the extracted final layout.
+     - Trials 7x1 and 7x2 at global route. ``make skew`` on run 8's extracted final layout: 82.7 ps at SS (run 6b
+       89.2).
    * - 22
      - Sizing the scan flops, added in run 6 for slew, moved the late clock branches by 7.3 ps and added 863 hold
        buffers (trial 7e1 against run 7a), because larger flops load their leaves more and launch faster.
@@ -221,4 +224,4 @@ changes to the flow's structure that followed.
      - The balance aims leaves that hold pass-through flops or registers near a hold miss from an input port 12 ps
        ahead of the median. The class did not shrink in trial 7x2 (1,837), because its buffers go in at the tree
        step's repair, before the balance.
-     - Trials 7x2 and 7x3 at global route (``runs/007-second-round.rst``).
+     - Trials 7x2 and 7x3 at global route (``runs/007-second-round.rst``); run 8 had 1,842 input-port hold buffers.
