@@ -13,8 +13,8 @@ The block is hardened flat in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and th
 The picture is the final database of run 8, the release run (`runs/008-release.rst`): the SRAM row along the north
 edge, the logic below it, and the pass-through band along the south edge.
 
-**Release 1.1 is not signed off.** Run 8, the release run, rebuilt the block from a clean checkout and signed it off
-`SIGNOFF OPEN tsu (not signed off): 27 passed; open: slack`.
+**Release 1.1 is not signed off.** Run 8, the release run, rebuilt the block from a clean checkout, and its sign-off
+ended `SIGNOFF OPEN tsu (not signed off): 27 passed; open: slack`.
 Hold at FF misses by 7.6 ps on 21 endpoints, nearly all the factor skid buffer's flops behind `fac_data`, because
 the ECO that had planned 47 hold buffers for them could not finish its route (`runs/008-release.rst`).
 The project's skew script reads 82.7 ps at SS against 80 (41.4 ps at FF).
