@@ -242,3 +242,18 @@ The detailed route, at 8 threads, walked the whole block: its first pass took 17
 markers, and its peak was 25.2 GB, as much as the block's full route.
 It was stopped in its second pass to free the machine for the release run's route, since both would not fit in
 memory, so no patched database was written and the wires of the unchanged nets were not compared.
+
+A second try on run 7a ran at 6 threads beside run 8's sign-off, with the scripts of commit afb0175 (the SDC read
+after the SPEF, and a new route after DRT-1231).
+The analysis found 4 endpoints below 0 (-5.8 ps) and placed 25 buffers on 50 changed nets.
+The router's first pass took 24 minutes and left 1,101 markers, its second 25 minutes and left 1,063, and in the
+third it stopped with ``[ERROR DRT-1231] Pin gather.entry\[1\].row.slot_value\[36\]$_DFF_P_/D does not have
+access point``, on a net that no buffer had changed.
+The script freed that net's wires and started the router again, and the run was stopped there, 70 minutes in, to end
+the session.
+So the ECO has placed its buffers on run 7a and on run 8, but no routed database with them has been written.
+Where it failed: each ``detailed_route`` on the routed block walks every worker tile (24 minutes a pass here, about
+what the block's full route spends on its first pass), leaves about 1,100 markers that the next pass barely lowers,
+and stops on untouched pins that have lost their access points.
+The next attempt is the one the sign-off notes give for this case, destroying every wire and keeping the guides, or
+placing the buffers where the router's pin access is known to stay open.

@@ -272,3 +272,14 @@ Cells count standard cells with taps, without the eight SRAMs.
      - clean (sign-off routing, DRC, LVS)
      - 26,945
      - 65,701
+   * - 7a ECO (second try)
+     - 119445e
+     - 25 hold buffers placed, commit afb0175's scripts; detailed route stopped by hand in its third pass after
+       DRT-1231
+     - not read
+     - not read
+     - +4.0 (estimate before routing)
+     - not run
+     - 1,101 after pass 0, 1,063 after pass 1
+     - 26,945
+     - 66,294 placed before the ECO, 25 buffers added
