@@ -24,32 +24,51 @@ Both misses stand in `signoff/pending` with their figures, causes and attempts.
 
 ## Targets and measured results
 
-Measured figures are run 8's (commit 2b7bb4e for the checks, built by the flow of afb0175; `runs/008-release.rst`),
-from `signoff run signoff/tsu.toml --record` on the extracted final layout unless a project script is named.
+Run 8 (`runs/008-release.rst`) was built by the flow of commit afb0175, and its layout check and bad inputs ran
+again from 2b7bb4e. Its figures come from `signoff run signoff/tsu.toml --record` on the extracted final layout
+unless a project script is named.
 `runs/signoff.csv` holds the recorded ones.
 
-| target | specification | measured |
-|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup +6.4 ps at SS in func |
-| hold at FF | met, 8 ps uncertainty | **-7.6 ps** in func and in shift, 21 of 20,960 endpoints |
-| sustained throughput | at least 0.75 rows per cycle on the workload | 0.985 (8,315 cycles) |
-| one row per cycle on distinct banks | 1.0 | 1.000 (bench `+test=conflicts`, run 3's sign-off) |
-| operand arrival | at most six cycles after the beat, without conflicts | worst 5 cycles, 6 under pipeline holds (`make operand-arrival`) |
-| starting utilization | 53% | 52.8% at the floorplan (`make layout-check`) |
-| outline | 3:2, wider than tall | die 204.444 x 136.08 um, frozen with the RTL |
-| size | about 65,000 placed cells (corrected from 50,000) | 57,398 at synthesis, 65,701 standard cells in the final database (`make slvt-share`) |
-| SLVT share | at most 35% of cells | 5.00% (`make slvt-share`) |
-| routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 515,019 um |
-| static IR drop | within 2% per rail, SRAMs at 2.0 mW | 0.72% (5.1 mV) |
-| power | no target | 68.0 mW on the workload at TT |
-| clock skew | within 80 ps on core_clk, SRAMs included | **82.7 ps** at SS, 41.4 ps at FF (`make skew`) |
-| clock slew, port-register spread | 60 ps at TT, 50 ps | 53.2 ps, 22.2 ps |
-| pass-through | exactly two stages each way | every bench run, on the RTL and both netlists |
-| scan | 9 chains, 0 to 7 within 10% | 1,251 to 1,252 flops on chains 0 to 7, 82 on chain 8, all nine shift (`scripts/scan_shift.sh`) |
-| coverage | 90% of lines and branches | 99.7% lines, 96.3% branches |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control |
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup +6.4 ps at SS in func | run 8, afb0175 |
+| hold at FF | met, 8 ps uncertainty | **-7.6 ps** in func and in shift, 21 of 20,960 endpoints | run 8, afb0175 |
+| sustained throughput | at least 0.75 rows per cycle on the workload | 0.985 (8,315 cycles) | run 8, afb0175 |
+| one row per cycle on distinct banks | 1.0 | 1.000 (bench `+test=conflicts`, run 3's sign-off) | run 3, ca2445f |
+| operand arrival | at most six cycles after the beat, without conflicts | worst 5 cycles, 6 under pipeline holds (`make operand-arrival`) | `runs/operand-arrival.rst`, 5b4398e |
+| starting utilization | 53% | 52.8% at the floorplan (`make layout-check`) | run 8, 2b7bb4e |
+| outline | 3:2, wider than tall | die 204.444 x 136.08 um, frozen with the RTL | run 8, afb0175 |
+| size | about 65,000 placed cells (corrected from 50,000) | 57,398 at synthesis, 65,701 standard cells in the final database (`make slvt-share`) | run 8, afb0175 |
+| SLVT share | at most 35% of cells | 5.00% (`make slvt-share`) | run 8, afb0175 |
+| routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 515,019 um | run 8, afb0175 |
+| static IR drop | within 2% per rail, SRAMs at 2.0 mW | 0.72% (5.1 mV) | run 8, afb0175 |
+| power | no target | 68.0 mW on the workload at TT | run 8, afb0175 |
+| clock skew | within 80 ps on core_clk, SRAMs included | **82.7 ps** at SS, 41.4 ps at FF (`make skew`) | run 8, afb0175 |
+| clock slew, port-register spread | 60 ps at TT, 50 ps | 53.2 ps, 22.2 ps | run 8, afb0175 |
+| pass-through | exactly two stages each way | every bench run, on the RTL and both netlists | run 8, afb0175 |
+| scan | 9 chains, 0 to 7 within 10% | 1,251 to 1,252 flops on chains 0 to 7, 82 on chain 8, all nine shift (`scripts/scan_shift.sh`) | run 8, afb0175 |
+| coverage | 90% of lines and branches | 99.7% lines, 96.3% branches | run 8, afb0175 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | run 8, afb0175 |
 
 The SRAM timing and power rest on fakeram's typical-only view, so every SRAM path figure is an estimate.
+
+## Closed and open
+
+Closed: the specification, the reference model, the RTL (frozen at 119445e), the self-checking testbench (ten runs,
+passing on the RTL and both netlists, so there is no `tb/pending`), coverage, mutants, the constraints for `func` and
+`shift`, the flow to GDS with a routed-database ECO stage, the hand-off views with min libraries, and every sign-off
+group but slack. Every own check passes except skew.
+
+Open, each in `signoff/pending` with its figure, cause and attempts:
+
+- hold at FF, -7.6 ps on 21 endpoints (run 8): the ECO places hold buffers, but its detailed route on the routed
+  block stops on pins without an access point (DRT-1231), so no patched layout has been written
+  (`runs/007-second-round.rst`, `runs/008-release.rst`);
+- core_clk skew, 82.7 ps at SS against 80 (run 8; run 6b 89.2).
+
+Open without a check of their own: setup at SS fell to +6.4 ps in run 8 (from +30.6 in run 6b) and the path was not
+read; the input-port hold-buffer class (1,842 in run 8) was not reduced; trial 7x3 (46.7 ps of skew at global route)
+was not routed.
 
 ## Release 1.1
 
