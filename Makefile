@@ -90,8 +90,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(INPUTS)/flow/resize_pre.tc
 
 # The tree, then its balance on global-route parasitics in a session of its own
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(INPUTS)/flow/cts_pre.tcl $(INPUTS)/flow/cts_post.tcl \
-  $(INPUTS)/flow/clock_balance.tcl $(INPUTS)/flow/clock_procs.tcl \
-  $(INPUTS)/flow/hold_margins.tcl
+  $(INPUTS)/flow/clock_balance.tcl $(INPUTS)/flow/clock_procs.tcl
 	$(ORFS) do-4_1_cts
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb $(INPUTS)/flow/clock_rebalance.tcl $(INPUTS)/flow/clock_procs.tcl

@@ -78,7 +78,11 @@ proc balance_best_up {root_iterm wanted} {
     }
     set net [$input getNet]
     set upper [balance_driver $net]
-    if {$upper eq "NULL"} {
+    # A clock gate's output is no place for a leaf: ICGx1 is a weak driver.
+    # In run 8 two leaves of a window entry's operand branch moved up onto
+    # their gate's output, the gate's delay went from about 24 to 58 ps, and
+    # the branch's two other leaves came out 20 ps later than before.
+    if {$upper eq "NULL" || [string match ICG* [[$upper getMaster] getName]]} {
       break
     }
     set upper_arrival [balance_arrival [balance_pin_name [balance_output $upper]]]

@@ -26,6 +26,8 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_rebalance.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+# The port budgets follow the mean clock arrival on these parasitics
+source $::env(TSU_SDC)
 
 # Port registers
 # Input ports have a 0 ps hold budget from the mean clock arrival, so a port

@@ -67,16 +67,20 @@ export SLEW_MARGIN = 15
 
 # Clock tree
 # Port budgets follow the built tree, so timing repair waits for the SDC to be
-# read again with the tree in place.
+# read again with the tree in place. Hold is repaired at global route only,
+# after the second balance (flow/cts_post.tcl).
 export PRE_CTS_TCL = $(INPUTS)/flow/cts_pre.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(INPUTS)/flow/cts_post.tcl
-# Margins from run 3, global-route slack against its extracted sign-off
+# Setup margin from run 3, global-route slack against its extracted sign-off
 # timing over the worst 300 endpoints (runs/005): setup at SS read up to 41 ps
-# optimistic (95th percentile), hold at FF up to 9 ps.
+# optimistic (95th percentile). Hold margin from runs 7a and 8, by endpoint
+# class: every class but the SRAM inputs lost at most 11.9 ps from global route
+# to extraction, and flow/hold_margins.tcl adds what the SRAM inputs and the
+# input ports need beyond it.
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 12
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(INPUTS)/flow/grt_pre.tcl

@@ -1,9 +1,10 @@
 # Routed-database ECO, analysis session
 #
 # Setup misses that only extraction shows are repaired by threshold-voltage
-# swaps, whose cells keep their outline and pins. Hold misses get delay
-# buffers, which flow/eco_apply.tcl places and routes on a fresh copy of the
-# routed database. This session writes no database, because extract_parasitics
+# swaps, whose cells keep their outline and pins. Hold misses are repaired by
+# swaps the other way first, and only what those leave gets delay buffers,
+# which flow/eco_apply.tcl places and routes on a fresh copy of the routed
+# database. This session writes no database, because extract_parasitics
 # drops the wires' patches from the database in memory.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -79,7 +80,98 @@ if {[sta::worst_slack -max] < 0} {
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -skip_size_down
 }
 
-# Hold by delay buffers
+# Hold by threshold-voltage swaps
+# A cell on a failing hold path takes its next slower threshold voltage (SL
+# to L, L to R), whose outline and pins are the same, so no wire changes.
+# A swap stays only where the setup slack through the cell, and the block's
+# worst setup slack, stay at or above the setup repair's 5 ps margin (or the
+# block's worst before the swaps, if that is lower); it is undone otherwise.
+# Flops, clock gates, SRAMs and cells on clock nets are left alone.
+set eco_hold_aim 4.0
+set eco_setup_keep 5.0
+
+proc balance_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc eco_slower {master_name} {
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L)$} $master_name - stem vt]} {
+    return ""
+  }
+  set slower [expr {$vt eq "SL" ? "${stem}L" : "${stem}R"}]
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $slower]} {
+      return ""
+    }
+  }
+  return $slower
+}
+
+proc eco_hold_swaps {aim setup_keep} {
+  set db [ord::get_db]
+  set floor [expr {min($setup_keep, [sta::worst_slack -max])}]
+  set tried [dict create]
+  set swaps 0
+  set undone 0
+  for {set round 1} {$round <= 4} {incr round} {
+    # Every path is read out before any further timing query, since a query
+    # that updates the timing frees the paths that find_timing_paths returned.
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max $aim -group_path_count 100000 -endpoint_path_count 1] {
+      set end [get_property $path endpoint]
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL"} {
+          lappend cells $iterm
+        }
+      }
+      set end_iterm [sta::sta_to_db_pin $end]
+      lappend ends [expr {$end_iterm eq "NULL" ? [get_ports [get_full_name $end]] : [get_pins [balance_pin_name $end_iterm]]}] $cells
+    }
+    set round_swaps 0
+    foreach {end cells} $ends {
+      if {[get_property $end slack_min] >= $aim} continue
+      foreach iterm $cells {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        set inst [$iterm getInst]
+        set old [[$inst getMaster] getName]
+        if {[string match *DFF* $old] || [string match SDF* $old] || [string match ICG* $old] || $old eq "fakeram_256x64"} continue
+        if {[dict exists $tried [$inst getName],$old]} continue
+        dict set tried [$inst getName],$old 1
+        set new [eco_slower $old]
+        if {$new eq "" || [$db findMaster $new] eq "NULL"} continue
+        set pin [get_pins [balance_pin_name $iterm]]
+        if {[get_property $pin slack_max] < $setup_keep} continue
+        set end_before [get_property $end slack_min]
+        $inst swapMaster [$db findMaster $new]
+        if {[get_property $pin slack_max] < $setup_keep || [sta::worst_slack -max] < $floor} {
+          $inst swapMaster [$db findMaster $old]
+          incr undone
+          continue
+        }
+        incr swaps
+        incr round_swaps
+        puts [format "ECO hold swap: %s %s to %s, %s %.2f to %.2f ps, setup through the cell %.2f ps" \
+          [$inst getName] $old $new [get_full_name $end] $end_before [get_property $end slack_min] \
+          [get_property $pin slack_max]]
+        if {[get_property $end slack_min] >= $aim} break
+      }
+    }
+    puts "ECO hold swaps, round $round: $round_swaps swaps, [expr {[llength $ends] / 2}] endpoints below $aim ps at the start"
+    if {$round_swaps == 0} break
+  }
+  puts "ECO hold swaps: $swaps cells swapped to a slower threshold voltage, $undone swaps undone for setup"
+}
+
+if {[sta::worst_slack -min] < $eco_hold_aim} {
+  eco_hold_swaps $eco_hold_aim $eco_setup_keep
+}
+eco_report "after hold swaps"
+
+# Hold by delay buffers, for what the swaps left
 # The buffers' own nets are estimated until the check session extracts the
 # patched block, so the repair aims 4 ps above the SDC's uncertainty.
 if {[sta::worst_slack -min] < 0} {

@@ -1,9 +1,11 @@
 # Routed-database ECO, patch session
 #
 # The patch of flow/eco.tcl is applied to a fresh copy of the routed database.
-# Swaps change no wire. New buffers are legalized with every other cell
-# locked, on sites freed of filler, and only the nets whose pins changed lose
-# their wires and are routed again, global route first.
+# Swaps change no wire, and a patch of swaps alone is written as it is. New
+# buffers are legalized with every other cell locked, on sites freed of
+# filler; the nets whose pins changed are routed globally, and then every
+# signal net is routed again in detail from its guides. A patch that only
+# frees nets reroutes those nets alone.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 3_place.sdc
@@ -11,11 +13,14 @@ load_design 5_3_fillcell.odb 3_place.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# A patch may also free a net's wires for the router alone ('free NET'), as
+# the control route of runs/009 does with TSU_ECO_PATCH.
+set patch_file [expr {[info exists ::env(TSU_ECO_PATCH)] ? $::env(TSU_ECO_PATCH) : "$::env(RESULTS_DIR)/5_4_eco_patch.txt"}]
 set patch {}
-set list [open $::env(RESULTS_DIR)/5_4_eco_patch.txt]
+set list [open $patch_file]
 while {[gets $list line] >= 0} {
-  if {[string trim $line] eq ""} continue
-  if {[lindex $line 0] ni {swap net inst connect}} {
+  if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} continue
+  if {[lindex $line 0] ni {swap net inst connect free}} {
     error "ECO apply: unparsed line: $line"
   }
   lappend patch $line
@@ -23,7 +28,8 @@ while {[gets $list line] >= 0} {
 close $list
 
 set added [llength [lsearch -all -index 0 $patch inst]]
-if {$added == 0} {
+set freed_nets [llength [lsearch -all -index 0 $patch free]]
+if {$added == 0 && $freed_nets == 0} {
   # Swaps only: outlines and pins stay, so the wires stay
   set count 0
   foreach line [lsearch -all -inline -index 0 $patch swap] {
@@ -81,6 +87,12 @@ foreach line $patch {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       lappend new_insts $inst
+    }
+    free {
+      if {[$block findNet [lindex $line 1]] eq "NULL"} {
+        error "ECO apply: no net [lindex $line 1] to free"
+      }
+      dict set touched [lindex $line 1] 1
     }
     connect {
       lassign $line - name pin net_name
@@ -145,7 +157,28 @@ dict for {name -} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-puts "ECO apply: $added buffers placed, [dict size $touched] nets changed, $destroyed of them had wires"
+puts "ECO apply: $added buffers placed, $freed_nets nets freed, [dict size $touched] nets changed, $destroyed of them had wires"
+
+# With new cells, every signal wire goes and the router works from the guides
+# On run 8's routed database the router's first pass, with only the changed
+# nets freed, stopped with DRT-1231 on scan-enable pins of untouched flops:
+# twice with 47 buffers and again with 21 (runs/009), and its passes over the
+# kept wires took about 24 minutes each and left about 1,100 markers on run 7a.
+# A route from the guides with no wire kept is the flow's own detailed route
+# of a placement with the new cells in it. Only a patch that adds no cell
+# keeps the wires of the nets it leaves alone.
+if {$added > 0} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  set kept [dict create]
+  puts "ECO apply: cells were added, so the wires of all $cleared routed signal nets go and the router starts from the guides"
+}
 
 # Detailed route of the changed nets
 # The router can stop with DRT-1231 on an untouched net whose pin lost its

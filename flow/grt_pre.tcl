@@ -13,5 +13,20 @@ close $unloaded
 set ::clock_tree_built 1
 source $::env(TSU_SDC)
 
+# Constraints on the parasitics that the repair reads
+# The flow estimates the global-route parasitics just before it repairs
+# timing, and the SDC measures the mean clock arrival as it is read, so the
+# repair reads the SDC again there, with the hold class margins on top. Read
+# before those parasitics, the port budgets that the repair worked against
+# were a few ps off the ones that sign-off and scripts/hold_classes.tcl read.
 source [file join [file dirname [info script]] hold_margins.tcl]
-hold_margins_apply
+if {[llength [info commands ::tsu_flow_repair_timing_helper]] == 0} {
+  rename ::repair_timing_helper ::tsu_flow_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    set ::clock_tree_built 1
+    source $::env(TSU_SDC)
+    hold_margins_apply
+    ::tsu_flow_repair_timing_helper {*}$args
+    hold_margins_remove
+  }
+}
