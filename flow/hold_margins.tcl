@@ -20,11 +20,16 @@
 # pass_through.bus_out_valid); a scan-link margin of 26 ps would reach every
 # flop, so they are left to the routed-database ECO.
 #
-# An SRAM pin's own clock uncertainty replaces the clock's, so the SDC's 8 ps
-# is added back. An input port's margin lowers its minimum input delay. Each
-# kind is checked on one endpoint to take exactly its amount.
+# An SRAM pin's own clock uncertainty replaces the clock's for setup as well
+# as hold, so the SDC's 8 ps of hold and 30 ps of setup uncertainty are set on
+# the pin too: with hold alone, the pins had none for setup, and the repair of
+# run 8 and of trial 9a read the SRAM address paths 30 ps better than sign-off.
+# An input port's margin lowers its minimum input delay. Each kind is checked
+# on one endpoint to take exactly its amount, and the SRAM endpoint's setup
+# slack to stay as it was.
 
 set ::hold_class_base 8.0
+set ::hold_class_setup_base 30.0
 set ::hold_class_sram 11.0
 set ::hold_class_input 2.0
 
@@ -49,7 +54,7 @@ proc hold_margins_slack {pin} {
 }
 
 proc hold_margins_apply {} {
-  global hold_class_base hold_class_sram hold_class_input
+  global hold_class_base hold_class_setup_base hold_class_sram hold_class_input
   # SRAM inputs
   set pins [hold_margins_pins]
   set data ""
@@ -63,10 +68,16 @@ proc hold_margins_apply {} {
     error "hold margins: no SRAM input with a hold check"
   }
   set before [get_property $data slack_min]
+  set setup_before [get_property $data slack_max]
+  set_clock_uncertainty -setup $hold_class_setup_base $pins
   set_clock_uncertainty -hold [expr {$hold_class_base + $hold_class_sram}] $pins
   set after [get_property $data slack_min]
+  set setup_after [get_property $data slack_max]
   if {abs($before - $after - $hold_class_sram) > 0.01} {
     error [format "hold margins: %s fell by %.2f ps, not %.2f" [get_full_name $data] [expr {$before - $after}] $hold_class_sram]
+  }
+  if {abs($setup_before - $setup_after) > 0.01} {
+    error [format "hold margins: %s setup slack moved from %.2f to %.2f ps" [get_full_name $data] $setup_before $setup_after]
   }
   puts [format "hold margins: SRAM inputs %+.1f ps on %d clock pins" $hold_class_sram [llength $pins]]
 
@@ -94,8 +105,10 @@ proc hold_margins_apply {} {
   puts [format "hold margins: input ports %+.1f ps on %d ports" $hold_class_input $count]
 }
 
-# The constraints are read again, which takes every class margin off
+# The pins' own uncertainties go (reading the SDC again leaves them), and the
+# constraints are read again, which takes the input ports' margin off
 proc hold_margins_remove {} {
+  unset_clock_uncertainty -setup -hold [hold_margins_pins]
   set ::clock_tree_built 1
   source $::env(TSU_SDC)
 }
