@@ -12,6 +12,7 @@ Rows 16 to 19 come from the sign-off run of the first routed block (run 3) and i
 that changed a rule of the specification or the structure of the clock tree.
 Rows 20 to 23 come from run 6b's sign-off and the trials of run 7 (``runs/007-second-round.rst``), and review the
 changes to the flow's structure that followed.
+Rows 24 to 28 come from run 8's sign-off and the trials of run 9 (``runs/009-third-round.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +226,45 @@ changes to the flow's structure that followed.
        ahead of the median. The class did not shrink in trial 7x2 (1,837), because its buffers go in at the tree
        step's repair, before the balance.
      - Trials 7x2 and 7x3 at global route (``runs/007-second-round.rst``); run 8 had 1,842 input-port hold buffers.
+   * - 24
+     - The flow's repair sessions read the SDC before the parasitics they repair on, and the port budgets count from
+       the mean clock arrival that the SDC measures as it is read. Run 8's ECO analysis in that order read its worst
+       input-port hold at -8.7 ps where sign-off's order gives -7.6.
+     - low
+     - Every repair session reads the SDC after its parasitics: the tree step after the balance's estimate, the
+       global-route stage inside a wrapper of the flow's repair, the second balance after its estimate.
+     - Trials 9a to 9c: the flow's hold at the end of the global-route stage and ``scripts/hold_classes.tcl`` agree
+       within 0.9 ps (``runs/009-third-round.rst``); the release run (``runs/009-release.rst``).
+   * - 25
+     - Input ports lost up to 11.9 ps of hold from global route to extraction, other func paths up to 11.8 ps,
+       against the 10 ps margin of every endpoint; 19 of run 8's 21 hold misses were input ports.
+     - medium
+     - Margins by class from the correlation of runs 7a and 8: 12 ps for every endpoint, 23 for SRAM inputs, 14 for
+       input ports, each checked on one endpoint to take its amount. Two run 7a scan links lost more than 12 ps and
+       are left to the ECO.
+     - Trials 9a and 9c (6,351 against 5,451 hold buffers, +9.6 against +6.0 ps at global route); bad input
+       ``tests/cases/hold_margins_no_reference.tcl``; the release run.
+   * - 26
+     - Hold was repaired at the tree step, before the second balance moved the leaves, and the balance moved two
+       leaves of a window entry's operand branch onto their clock gate's output, which slowed the gate from 24 to
+       58 ps and left the branch's other leaves 20 ps late (run 8: 78.9 ps of skew at global route, 82.7 extracted).
+     - medium
+     - Hold is repaired only at global route, after the second balance; the balance moves no leaf onto a clock
+       gate's output.
+     - Trial 9a: 44.6 ps at SS and 29.7 at FF at global route; the release run's extracted skew.
+   * - 27
+     - The routed-database ECO added hold buffers whose detailed route stopped with DRT-1231 on pins of untouched
+       flops (run 8, three times), so no patched layout was written.
+     - medium
+     - Hold misses first take slower threshold voltages on their paths where setup allows, with no wire changed;
+       buffers are added only for the rest, and then every signal net is routed again from its guides.
+     - Run 8's routed database: swaps alone took sign-off hold from -7.6 ps on 21 endpoints to -5.6 ps on 9, setup
+       unchanged at +6.4 ps; the swaps-and-buffers route on the same database (``runs/009-release.rst``).
+   * - 28
+     - An SRAM clock pin's own hold uncertainty also removed the clock's 30 ps of setup uncertainty on that pin, so
+       the repair read the SRAM address and write-data paths 30 ps better than sign-off (trial 9a,
+       ``buf1_bank3/addr_in[1]``: +48.7 against +18.7 ps); run 8's setup fell to +6.4 ps on such a path.
+     - high
+     - The class margins set the SDC's setup uncertainty on the SRAM pins with the hold margin, check that an SRAM
+       endpoint's setup slack does not move, and unset both afterwards.
+     - Session on trial 9a's tree-step database (``runs/009-third-round.rst``); the release run's setup at SS.
