@@ -283,3 +283,55 @@ Cells count standard cells with taps, without the eight SRAMs.
      - 1,101 after pass 0, 1,063 after pass 1
      - 26,945
      - 66,294 placed before the ECO, 25 buffers added
+   * - 9a (`record <009-third-round.rst>`__)
+     - 119445e
+     - global route from run 8's placement: hold repaired after the second balance, SDC after the parasitics, class
+       margins (judged only; setup read 30 ps high on SRAM paths, +18.7 ps as sign-off reads them)
+     - +41.6
+     - 0
+     - +9.6
+     - 0
+     - not run
+     - 26,945
+     - 68,735
+   * - 9b
+     - 119445e
+     - global route, as 9a without the port-register lead (judged only)
+     - +41.9
+     - 0
+     - +8.7
+     - 0
+     - not run
+     - 26,945
+     - 68,610
+   * - 9c
+     - 119445e
+     - global route, as 9a with a 10 ps base hold margin (judged only)
+     - +41.6
+     - 0
+     - +6.0
+     - 0
+     - not run
+     - 26,945
+     - 67,835
+   * - 8 ECO, swaps only
+     - 119445e
+     - run 8's routed database with 55 slower-Vt swaps (no wire changed), final stage, ``signoff run --only slack``
+     - +6.4
+     - 0
+     - -5.6 (func and shift, FF, 9 endpoints)
+     - 0
+     - not run
+     - 26,945
+     - 65,701
+   * - 8 ECO, control route
+     - 119445e
+     - run 8's routed database, no cell added, one scan-enable net freed; first pass at 60% after 10 min 52 s with no
+       DRT-1231, then killed by the out-of-memory killer beside a second route
+     - not read
+     - not read
+     - not read
+     - not run
+     - 1,343 at 60% of pass 0
+     - 26,945
+     - 65,701
