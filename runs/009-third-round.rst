@@ -250,5 +250,21 @@ cells in the block even though none stood near the pin.
 
 The ECO stage now keeps incremental routing only for a patch that adds no cell. When cells are added, every signal
 net loses its wires after the incremental global route and the router works from the guides, as the flow's own
-detailed route does. The result on run 8's database with the 55 swaps and 21 buffers is in
-``runs/009-release.rst`` (the control of that path).
+detailed route does.
+
+Swaps and buffers, routed from the guides
+-----------------------------------------
+
+The whole patch (55 swaps, 21 buffers) on run 8's routed database with the ECO stage of commit e96c44f, 12 threads:
+the wires of all 66,144 routed signal nets went, and the router's passes left 24,760, 3,754, 3,086, 84, 17, 16, 16
+and 0 markers, with no DRT-1231, in 70 minutes (peak 27.0 GB; 73 minutes for the whole apply session). The ECO's
+check session then read, extracted:
+
+.. code-block:: text
+
+   ECO after patch, extracted: setup 14.5 ps (0 endpoints below 0), hold -2.2 ps (5 endpoints below 0)
+
+The five misses are factor skid buffer flops behind ``fac_data`` (-2.17 to -0.73 ps). The analysis had left the
+block at +4.0 ps with the new buffers' nets estimated and every other net extracted; extracted after the reroute,
+the worst endpoint read 6.2 ps less. One ECO round did not close this block once buffers were needed; the release
+flow repairs hold at global route with the class margins so that the ECO should have at most swaps to make.
