@@ -264,7 +264,19 @@ check session then read, extracted:
 
    ECO after patch, extracted: setup 14.5 ps (0 endpoints below 0), hold -2.2 ps (5 endpoints below 0)
 
-The five misses are factor skid buffer flops behind ``fac_data`` (-2.17 to -0.73 ps). The analysis had left the
+The final stage and GDS were made from that database, and ``signoff run signoff/tsu.toml --only slack --out
+build/signoff-slack`` read:
+
+.. code-block:: text
+
+   OPEN  slack        37 of 39 items passed, 300 s
+           fail hold/func/FF: -0.002493 ns (at least 0), fac_data[50] to fac_skid.out_data[50]$_DFF_P_/D; 7 of 20960 endpoints miss, by 0.008408 ns in all
+           fail hold/shift/FF: -0.002493 ns (at least 0), fac_data[50] to fac_skid.out_data[50]$_DFF_P_/D; 7 of 20932 endpoints miss, by 0.008408 ns in all
+   figures: period_ns=1 setup_slack_ns=0.014488 hold_slack_ns=-0.002493
+
+Against run 8's sign-off: hold -7.6 to -2.5 ps, 21 to 7 endpoints, 47.9 to 8.4 ps in all; setup +6.4 to +14.5 ps,
+since the full reroute changed every wire. The ECO's check session read five misses, all factor skid buffer flops
+behind ``fac_data`` (-2.17 to -0.73 ps). The analysis had left the
 block at +4.0 ps with the new buffers' nets estimated and every other net extracted; extracted after the reroute,
 the worst endpoint read 6.2 ps less. One ECO round did not close this block once buffers were needed; the release
 flow repairs hold at global route with the class margins so that the ECO should have at most swaps to make.

@@ -335,3 +335,14 @@ Cells count standard cells with taps, without the eight SRAMs.
      - 1,343 at 60% of pass 0
      - 26,945
      - 65,701
+   * - 8 ECO, swaps and buffers
+     - 119445e
+     - run 8's routed database with 55 swaps and 21 hold buffers, every signal net routed again from its guides (12
+       threads, 70 min, no DRT-1231), final stage, ``signoff run --only slack``
+     - +14.5
+     - 0
+     - -2.5 (func and shift, FF, 7 endpoints)
+     - 0
+     - 0 markers after pass 7 (router)
+     - 26,945
+     - 65,722
