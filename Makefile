@@ -253,6 +253,8 @@ bad-inputs: $(RESULTS)/4_1_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/scan_chains
 	tests/cases/views_late_minimum.sh $(BUILD)/views $(BUILD)/views_late_minimum
 	$(EXPECT) -e '^Error: .*hold margins: .* fell by [0-9.]+ ps, not 2\.00$$' \
 	  -- $(ORFS) RUN_SCRIPT=$(CURDIR)/tests/cases/hold_margins_no_reference.tcl RUN_LOG_NAME_STEM=bad_hold_margins run
+	$(EXPECT) -e '^Error: .*hold margins: .* setup slack moved from [-0-9.]+ to [-0-9.]+ ps$$' \
+	  -- $(ORFS) RUN_SCRIPT=$(CURDIR)/tests/cases/hold_margins_sram_setup.tcl RUN_LOG_NAME_STEM=bad_hold_sram_setup run
 	$(EXPECT) -e '^BAD INPUT NOT CAUGHT: the check failed \(exit 1\) but printed no line matching' \
 	  -- $(EXPECT) -e '^CLOCK SKEW FAIL slow: core_clk skew' -- scripts/clock_skew.sh $(BUILD)/missing.odb
 

@@ -78,3 +78,16 @@ global-routed database, whose repair buffers are not yet on the supply nets.
 arrival, an M9 shape outside the supply pins, a library without the clock gate's condition, or a model whose maximum
 differs from flat timing or whose minimum is later (``doc/integration.rst``).
 Each of those four has its bad input in ``tests/cases/views_*``.
+
+Hold class margins in the flow
+==============================
+
+``flow/hold_margins.tcl`` puts the class margins on for the global-route stage's repair and checks them on one
+endpoint each: the first SRAM input's hold slack must fall by exactly the SRAM margin while its setup slack stays,
+and the first input-port endpoint's hold slack must fall by exactly the port margin, or the stage stops.
+Its bad inputs set the ports' margin against the clock's ideal edge instead of the SDC's reference pin
+(``tests/cases/hold_margins_no_reference.tcl``), and give the SRAM pins their hold margin without setup uncertainty,
+as run 8's margins did (``tests/cases/hold_margins_sram_setup.tcl``); each must stop the stage on its own line. On
+run 9's global-route database the second read ``hold margins: store.sram.buf0_bank0/wd_in[0] setup slack moved from
+569.07 to 599.07 ps``; it ran by hand after run 9's own checks, which had the first only.
+The check covers one endpoint of each class, not every one.
