@@ -12,10 +12,10 @@ These notes say what the chip must give each copy and what it gets back.
 The ports and their behaviour are specified in the interface specification, and the block's design in the
 specification.
 
-Every figure below comes from the routed and extracted database of run 8, the release run of release 1.1 (RTL
-119445e, flow of commit afb0175), unless another run is named.
-The timing figures measured on the views themselves are recorded in the run record *Views read-back on run 8*.
-The block is not signed off (see the last section).
+Every figure below comes from the routed and extracted database of run 9, the release run of release 1.2 (RTL
+119445e, flow of commit e96c44f), unless another run is named.
+The timing figures measured on the views themselves are recorded in the run record *Views read-back on run 9*.
+The sign-off status is in the last section.
 
 
 Hand-off views
@@ -24,8 +24,8 @@ Hand-off views
 ``make views`` builds the views from the final database into ``build/tsu/views`` with ``scripts/views.sh``, and reads
 each one back once with the tool that uses it.
 The folder holds a README that lists the files again.
-Read together by OpenSTA at SS, ``tsu.v``, ``tsu.spef`` and ``tsu_func.sdc`` give the same worst setup slack as run 8's
-sign-off (+6.43 ps).
+Read together by OpenSTA at SS, ``tsu.v``, ``tsu.spef`` and ``tsu_func.sdc`` give the same worst setup slack as run 9's
+sign-off (+21.12 ps).
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +64,7 @@ Each budget is the delay outside the block, counted from the mean clock arrival 
 (see Clocks).
 Every input goes first into a flop and every output comes from a flop.
 
-.. list-table:: Signal pins in run 8 (x from the west edge, y from the south edge)
+.. list-table:: Signal pins (x from the west edge, y from the south edge; read on run 8, and run 9's LEF has the same count on each edge and layer)
    :header-rows: 1
    :widths: 9 30 7 9 19 13 13
 
@@ -157,10 +157,10 @@ Every stripe of both rails must be connected.
 
 The static IR drop limit of the specification is 2% per rail (14 mV of the 0.7 V supply), and it covers the block and
 the chip together, because their drops add.
-Run 8's sign-off measured the block's own share with ideal supplies at all 19 M9 stripes of each rail, on the workload
+Run 9's sign-off measured the block's own share with ideal supplies at all 19 M9 stripes of each rail, on the workload
 activity of the testbench, with each SRAM counted at 2.0 mW.
 
-.. list-table:: Static IR drop (run 8 sign-off, ir section)
+.. list-table:: Static IR drop (run 9 sign-off, ir section)
    :header-rows: 1
    :widths: 12 20 22 46
 
@@ -169,16 +169,16 @@ activity of the testbench, with each SRAM counted at 2.0 mW.
      - Share of the 14 mV limit
      - Left to the chip's grid at the block's M9 pins
    * - VDD
-     - 5.06 mV (0.72%)
+     - 5.07 mV (0.72%)
      - 36%
-     - 8.94 mV (1.28%)
+     - 8.93 mV (1.28%)
    * - VSS
      - 4.35 mV (0.62%)
      - 31%
      - 9.65 mV (1.38%)
 
-The chip's grid must therefore hold every ``VDD`` stripe within 8.94 mV below the supply and every ``VSS`` stripe within
-9.65 mV above ground, while the block draws its 68.0 mW (about 97 mA at 0.7 V, run 8's sign-off power on the workload
+The chip's grid must therefore hold every ``VDD`` stripe within 8.93 mV below the supply and every ``VSS`` stripe within
+9.65 mV above ground, while the block draws its 68.2 mW (about 97 mA at 0.7 V, run 9's sign-off power on the workload
 at TT).
 The power and the drop rest on the SRAMs' stated 2.0 mW and on fakeram's typical-only view, so both are estimates.
 The worst point of both rails is the clock balance cell ``clock_balance_5111871``, at (72.93, 92.61) um on ``VDD``
@@ -199,9 +199,9 @@ The minimum and maximum are the models' ``min_clock_tree_path`` and ``max_clock_
 The budget reference is the mean arrival over the flops (SRAMs and clock gates left out), which is the latency that
 the port budgets assume.
 The eight SRAM clock pins, whose load comes from fakeram's typical-only view, arrive within the flops' range
-(364.6 to 390.7 ps at SS and 221.5 to 241.1 ps at FF), so the maximum ends at a flop.
+(363.0 to 380.6 ps at SS and 219.6 to 237.1 ps at FF), so the maximum ends at a flop.
 
-.. list-table:: Clock insertion delay from the pin (run 8, ps)
+.. list-table:: Clock insertion delay from the pin (run 9, ps)
    :header-rows: 1
    :widths: 16 12 18 18 20 16
 
@@ -213,43 +213,42 @@ The eight SRAM clock pins, whose load comes from fakeram's typical-only view, ar
      - Pin load (fF)
    * - core_clk
      - SS
-     - 334.2
-     - 361.8
-     - 429.1
+     - 336.7
+     - 363.3
+     - 404.2
      - 12.06
    * - core_clk
      - FF
-     - 204.3
-     - 220.3
-     - 252.0
+     - 205.4
+     - 221.2
+     - 246.0
      - 12.52
    * - ring_clk
      - SS
-     - 120.3
-     - 128.3
-     - 135.7
-     - 10.01
+     - 121.2
+     - 129.0
+     - 136.5
+     - 10.33
    * - ring_clk
      - FF
-     - 75.2
-     - 79.7
-     - 83.9
-     - 10.47
+     - 76.2
+     - 80.4
+     - 84.7
+     - 10.79
 
 Here is how a budget reads at SS.
-The block's flops see ``core_clk`` about 362 ps after it reaches the pin.
-A fetcher flop clocked at the moment ``core_clk`` reaches the block's pin therefore launches 362 ps ahead of the
-budget's reference, and its clock-to-output delay and wire to ``fac_data`` may take up to 450 + 362 = 812 ps.
+The block's flops see ``core_clk`` about 363 ps after it reaches the pin.
+A fetcher flop clocked at the moment ``core_clk`` reaches the block's pin therefore launches 363 ps ahead of the
+budget's reference, and its clock-to-output delay and wire to ``fac_data`` may take up to 450 + 363 = 813 ps.
 A chip that times the block with the Liberty models and propagated clocks gets this from the models' clock tree paths
 and needs no such figure.
 
-The core_clk skew inside the block is 82.7 ps at SS and 41.4 ps at FF over the 10,023 flop and SRAM clock pins
-(``make skew``, whose flop mean of 395.5 ps at SS includes the SDC's BUFx4 driver at the pin), against the
+The core_clk skew inside the block is 55.2 ps at SS and 33.5 ps at FF over the 10,023 flop and SRAM clock pins
+(``make skew``, whose flop mean of 396.9 ps at SS includes the SDC's BUFx4 driver at the pin), against the
 specification's 80 ps.
-The sign-off's clocks check reads 78.7 ps.
-The latest flops are the operand registers of slot 0 in window entry 2 (455.0 ps at SS with the driver), on a gated
-branch that the balance left late, and the earliest are stage-2 pass-through flops (372.4 ps), which the balance
-places ahead as port registers.
+The sign-off's clocks check reads 52.8 ps.
+The latest flops are bank registers of window entry 2 (430.1 ps at SS with the driver), and the earliest are stage-2
+pass-through flops (374.9 ps), which the balance places ahead as port registers.
 
 
 Resets
@@ -285,10 +284,10 @@ A ring reset of one copy drops the flits passing through that node, so the ring'
 node while requests are in flight on the chain.
 
 In the functional SDC every path from a reset pin is bounded to 1 ns, with no hold check.
-The functional models carry each pin as a recovery arc on the rising edge against its own clock pin and have no
-removal arc.
-The arc's negative value lets the release arrive after the clock edge at the pin: up to 358.1 ps at SS and 214.6 ps at
-FF for ``core_rst_n``, and 111.8 ps and 70.1 ps for ``ring_rst_n``.
+The functional models carry each pin as a setup arc (``setup_rising``) against its own clock pin and have no hold
+arc.
+The arc's negative value lets the release arrive after the clock edge at the pin: up to 360.8 ps at SS and 215.4 ps at
+FF for ``core_rst_n``, and 112.4 ps and 70.8 ps for ``ring_rst_n``.
 A release that misses the window costs one more clock edge, as the specification allows.
 Both pins must stay high through every scan shift (see Scan).
 
@@ -304,8 +303,8 @@ reset, and the outputs follow their inputs once the clock has run for two cycles
 their stage.
 
 Stage 1 sits at the input edge and stage 2 at the output edge, so the 517 wires across the block get a whole cycle.
-In run 8 the worst stage-to-stage path had 635.5 ps of setup slack at SS and 19.3 ps of hold slack at FF, nominal
-(588.3 ps and 12.4 ps with 5% OCV).
+In run 9 the worst stage-to-stage path had 632.5 ps of setup slack at SS and 19.6 ps of hold slack at FF, nominal
+(586.3 ps and 15.8 ps with 5% OCV).
 The chip sees the stages only through the input arcs of ``bus_in_*`` and ``crd_in`` and the clock-to-output arcs of
 ``bus_out_*`` and ``crd_out``.
 
@@ -333,7 +332,7 @@ Scan
 The block has nine scan chains.
 Every flop is on a chain except the two asynchronous stages of each reset synchronizer.
 
-.. list-table:: Chains of run 8 (``tsu_scan_chains.txt``)
+.. list-table:: Chains of run 9 (``tsu_scan_chains.txt``)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -360,7 +359,7 @@ before the first shift edge until after the last.
 ``scan_mode`` bypasses the reset synchronizers, so that in capture the reset pins act directly as the domains'
 synchronous resets.
 In the functional mode the chip ties ``scan_en`` and ``scan_mode`` low.
-Run 8's scan shift simulation passed on all nine chains.
+Run 9's scan shift simulation passed on all nine chains.
 Only the shift mode has constraints, so capture timing and the switch of ``scan_en`` between shift and capture are
 not signed off.
 
@@ -380,7 +379,7 @@ at its corner and was found with an ideal edge at the pin.
 ``scan_en`` and ``scan_mode`` are constant in both modes and have no arcs.
 The scan ports have arcs in both modes, because a scan flop checks its SI input whatever ``scan_en`` is, and
 ``scan_in[8]`` and ``scan_out[8]`` belong to ``ring_clk``.
-The reset pins have a recovery arc in the functional models and none in shift, where they are held high.
+The reset pins have a setup arc in the functional models and none in shift, where they are held high.
 
 The setup and hold arcs expect the chip's timer to add the models' clock tree path to the clock's arrival at the pin,
 which OpenSTA does for a propagated clock only, so the chip must time the block with its clocks propagated.
@@ -393,7 +392,7 @@ Each model has a min library beside it, named with ``_min`` at the end (``tsu_fu
 ``tsu_func_ss.lib``), and the chip must read it for its min analysis, with ``read_liberty -min`` in OpenSTA or as
 the early library of the corner in other timers.
 ``write_timing_model`` builds every clock-to-output table from the latest path to the output, so with the model alone
-a hold check at a chip register fed by the block is optimistic (by up to 28.0 ps at SS in run 8, on ``scan_out[7]``).
+a hold check at a chip register fed by the block is optimistic (by up to 27.8 ps at SS in run 9, on ``scan_out[7]``).
 The min library is the same model with each clock-to-output table moved earlier by the gap between the latest and
 the earliest nominal arrival at that output from the same clock edge, both taken from the paths at the output that
 ``write_timing_model`` reads.
@@ -411,10 +410,10 @@ The reset pins are left out of the per-port setup comparison, because their 1 ns
 models can't carry.
 
 The arcs are nominal, and the chip's own derates do not reproduce the block's internal OCV.
-With 5% OCV and an ideal edge, the flat block had -12.88 ps of hold slack at FF on ``fac_data[220]`` (11.57 ps
+With 5% OCV and an ideal edge, the flat block had -2.50 ps of hold slack at FF on ``fac_data[34]`` (22.06 ps
 nominal).
-The sign-off, with its BUFx4 drivers, still missed hold there by 7.6 ps (see the last section), so at FF the chip's
-driver and wire must add at least 12.9 ps to ``fac_data`` to close it.
+The sign-off, with the SDC's BUFx4 drivers, met hold at every input, so at FF the chip's driver and wire must add at
+least 2.5 ps to ``fac_data`` with its own OCV, which the BUFx4 driver of the SDC does.
 No boundary path passes through an SRAM, so no arc rests on fakeram's view apart from the clock tree maximum.
 
 The constraint files are OpenSTA's resolved form of ``constraints/func.sdc`` and ``constraints/shift.sdc``, with both
@@ -441,19 +440,14 @@ What the views leave out
 - No DEF is handed off.
 
 
-What is not signed off
-======================
+Sign-off
+========
 
-The block is not signed off.
-Run 8's sign-off ended OPEN on slack, and these misses stand in ``signoff/pending``:
+Release 1.2 is signed off. Run 9's ``signoff run signoff/tsu.toml --release`` on its final database ended
+``SIGNOFF PASS tsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with setup +21.1 ps at SS,
+hold +4.1 ps at FF, clock slew 45.1 ps at TT against 60 ps and the port-register spread 24.3 ps against 50 ps
+(``runs/009-release.rst``), and every own check of the project passed. Nothing stands in a pending list.
 
-- hold at FF, -7.6 ps in the functional and the shift mode on 21 endpoints, 19 of them flops of the factor skid
-  buffer behind ``fac_data`` (worst ``fac_data[220]``), one a stage-1 pass-through flop and one a scan link from
-  ``scan_in[3]``, because the ECO that had planned 47 hold buffers for them could not finish its route;
-- core_clk skew of 82.7 ps at SS against 80 ps (``make skew``).
-
-Every other check passed, among them setup at SS (+6.4 ps), clock slew at TT (53.2 ps against 60 ps), the
-port-register spread (22.2 ps against 50 ps), the data pins' slew and the port buffers.
-Run 8 has 5,383 hold buffers, inserted at the tree step and at global route, about a third of them at input ports.
-In run 3 the stage-2 pass-through flops spread toward the centre instead of the south-east column, and their
-placement was not checked again on run 8.
+Run 9 has 6,351 hold buffers, all inserted at global route after the second clock balance, a third of them at input
+ports. In run 3 the stage-2 pass-through flops spread toward the centre instead of the south-east column, and their
+placement was not checked again on run 9.

@@ -346,3 +346,23 @@ Cells count standard cells with taps, without the eight SRAMs.
      - 0 markers after pass 7 (router)
      - 26,945
      - 65,722
+   * - 9 (`record <009-release.rst>`__)
+     - 119445e
+     - global route, clean checkout of e96c44f (release run)
+     - +41.6
+     - 0
+     - +9.6
+     - 0
+     - not run
+     - 26,945
+     - 68,742
+   * - 9
+     - 119445e
+     - detailed route (12 threads, 0 markers, 58 min), ECO with nothing to patch, GDS, whole sign-off run (extracted)
+     - +21.1
+     - 0
+     - +4.1 (func and shift, FF)
+     - 0
+     - clean (sign-off routing, DRC, LVS)
+     - 26,945
+     - 66,678

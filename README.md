@@ -8,84 +8,85 @@ It also carries the stream fetcher's 512-bit bus and its credit return across th
 it is configured over the chip's 40-bit configuration ring.
 The block is hardened flat in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed block, run 8](doc/images/routed.png)
+![Routed block, run 9](doc/images/routed.png)
 
-The picture is the final database of run 8, the release run (`runs/008-release.rst`): the SRAM row along the north
-edge, the logic below it, and the pass-through band along the south edge.
+The picture is the final database of run 9, the release run of release 1.2 (`runs/009-release.rst`): the SRAM row
+along the north edge, the logic below it, and the pass-through band along the south edge.
 
-**Release 1.1 is not signed off.** Run 8, the release run, rebuilt the block from a clean checkout, and its sign-off
-ended `SIGNOFF OPEN tsu (not signed off): 27 passed; open: slack`.
-Hold at FF misses by 7.6 ps on 21 endpoints, nearly all the factor skid buffer's flops behind `fac_data`, because
-the ECO that had planned 47 hold buffers for them could not finish its route (`runs/008-release.rst`).
-The project's skew script reads 82.7 ps at SS against 80 (41.4 ps at FF).
-Setup, clocks, electrical, crossings, routing, DRC, LVS, power, IR drop, equivalence, gate-level simulation, coverage
-and mutants pass, and so do the other own checks.
-Both misses stand in `signoff/pending` with their figures, causes and attempts.
+**Release 1.2 is signed off.** Run 9, the release run, rebuilt the block with `make signoff` from a clean clone
+of commit e96c44f with an empty build folder, and every own check passed. Its sign-off failed only because the
+pending list still held run 8's slack row, which nothing failed under any more; with the pending rows removed,
+`signoff run signoff/tsu.toml --release` on the same build ended `SIGNOFF PASS tsu: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults` (`runs/009-release.rst`).
 
 ## Targets and measured results
 
-Run 8 (`runs/008-release.rst`) was built by the flow of commit afb0175, and its layout check and bad inputs ran
-again from 2b7bb4e. Its figures come from `signoff run signoff/tsu.toml --record` on the extracted final layout
-unless a project script is named.
-`runs/signoff.csv` holds the recorded ones.
+Run 9 (`runs/009-release.rst`) was built by `make signoff` from a clean clone of commit e96c44f with an empty build
+folder. Its figures come from `signoff run signoff/tsu.toml --record` on the extracted final layout unless a project
+script is named; `runs/signoff.csv` holds the recorded ones.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup +6.4 ps at SS in func | run 8, afb0175 |
-| hold at FF | met, 8 ps uncertainty | **-7.6 ps** in func and in shift, 21 of 20,960 endpoints | run 8, afb0175 |
-| sustained throughput | at least 0.75 rows per cycle on the workload | 0.985 (8,315 cycles) | run 8, afb0175 |
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup +21.1 ps at SS in func | run 9, e96c44f |
+| hold at FF | met, 8 ps uncertainty | +4.1 ps in func and in shift | run 9, e96c44f |
+| sustained throughput | at least 0.75 rows per cycle on the workload | 0.985 (8,315 cycles) | run 9, e96c44f |
 | one row per cycle on distinct banks | 1.0 | 1.000 (bench `+test=conflicts`, run 3's sign-off) | run 3, ca2445f |
-| operand arrival | at most six cycles after the beat, without conflicts | worst 5 cycles, 6 under pipeline holds (`make operand-arrival`) | `runs/operand-arrival.rst`, 5b4398e |
-| starting utilization | 53% | 52.8% at the floorplan (`make layout-check`) | run 8, 2b7bb4e |
-| outline | 3:2, wider than tall | die 204.444 x 136.08 um, frozen with the RTL | run 8, afb0175 |
-| size | about 65,000 placed cells (corrected from 50,000) | 57,398 at synthesis, 65,701 standard cells in the final database (`make slvt-share`) | run 8, afb0175 |
-| SLVT share | at most 35% of cells | 5.00% (`make slvt-share`) | run 8, afb0175 |
-| routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 515,019 um | run 8, afb0175 |
-| static IR drop | within 2% per rail, SRAMs at 2.0 mW | 0.72% (5.1 mV) | run 8, afb0175 |
-| power | no target | 68.0 mW on the workload at TT | run 8, afb0175 |
-| clock skew | within 80 ps on core_clk, SRAMs included | **82.7 ps** at SS, 41.4 ps at FF (`make skew`) | run 8, afb0175 |
-| clock slew, port-register spread | 60 ps at TT, 50 ps | 53.2 ps, 22.2 ps | run 8, afb0175 |
-| pass-through | exactly two stages each way | every bench run, on the RTL and both netlists | run 8, afb0175 |
-| scan | 9 chains, 0 to 7 within 10% | 1,251 to 1,252 flops on chains 0 to 7, 82 on chain 8, all nine shift (`scripts/scan_shift.sh`) | run 8, afb0175 |
-| coverage | 90% of lines and branches | 99.7% lines, 96.3% branches | run 8, afb0175 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | run 8, afb0175 |
+| operand arrival | at most six cycles after the beat, without conflicts | worst 5 cycles, 6 under pipeline holds (`make operand-arrival`) | `runs/operand-arrival.rst`, 5b4398e; passed again in run 9 |
+| starting utilization | 53% | 52.8% at the floorplan (`make layout-check`) | run 9, e96c44f |
+| outline | 3:2, wider than tall | die 204.444 x 136.08 um, frozen with the RTL | run 9, e96c44f |
+| size | about 65,000 placed cells (corrected from 50,000) | 57,398 at synthesis, 66,678 standard cells in the final database (`make slvt-share`) | run 9, e96c44f |
+| SLVT share | at most 35% of cells | 4.97% (`make slvt-share`) | run 9, e96c44f |
+| routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 516,336 um | run 9, e96c44f |
+| static IR drop | within 2% per rail, SRAMs at 2.0 mW | 0.72% (5.07 mV) | run 9, e96c44f |
+| power | no target | 68.2 mW on the workload at TT | run 9, e96c44f |
+| clock skew | within 80 ps on core_clk, SRAMs included | 55.2 ps at SS, 33.5 ps at FF (`make skew`); sign-off 52.8 ps | run 9, e96c44f |
+| clock slew, port-register spread | 60 ps at TT, 50 ps | 45.1 ps, 24.3 ps | run 9, e96c44f |
+| pass-through | exactly two stages each way | every bench run, on the RTL and both netlists | run 9, e96c44f |
+| scan | 9 chains, 0 to 7 within 10% | 1,251 to 1,252 flops on chains 0 to 7, 82 on chain 8, all nine shift (`scripts/scan_shift.sh`) | run 9, e96c44f |
+| coverage | 90% of lines and branches | 99.7% lines, 96.3% branches | run 9, e96c44f |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | run 9, e96c44f |
 
 The SRAM timing and power rest on fakeram's typical-only view, so every SRAM path figure is an estimate.
+
+## How the block closed
+
+The third round (`runs/009-third-round.rst`) changed the flow at the causes that run 8 showed:
+
+- hold is repaired once, at global route, after the second clock balance, and every repair session reads the SDC
+  after the parasitics it repairs on;
+- hold margins by endpoint class from the correlation of global-route and extracted slack (12 ps for every endpoint,
+  23 for SRAM inputs, 14 for input ports);
+- the SRAM class margin no longer removes the SRAM pins' 30 ps of setup uncertainty, which had hidden the SRAM
+  address paths from the repair (run 8's setup fell to +6.4 ps there);
+- the clock balance moves no leaf onto a clock gate's output, which had left a window branch 20 ps late in run 8;
+- the routed-database ECO swaps cells to slower threshold voltages before it adds hold buffers, and routes every
+  signal net again from its guides when it adds cells (shown on run 8's database: hold -7.6 to -2.5 ps).
+
+Run 9's routed block met setup and hold on the ECO's extraction, so its ECO stage changed nothing.
 
 ## Closed and open
 
 Closed: the specification, the reference model, the RTL (frozen at 119445e), the self-checking testbench (ten runs,
 passing on the RTL and both netlists, so there is no `tb/pending`), coverage, mutants, the constraints for `func` and
-`shift`, the flow to GDS with a routed-database ECO stage, the hand-off views with min libraries, and every sign-off
-group but slack. Every own check passes except skew.
+`shift`, the flow to GDS with a routed-database ECO stage, the hand-off views with min libraries, every sign-off
+group and every own check. `signoff/pending` is gone, since nothing is open.
 
-Open, each in `signoff/pending` with its figure, cause and attempts:
+Known weaknesses, without a check of their own: the hold repair at global route leaves input-port endpoints at 8 to
+9 ps against its 14 ps aim (not traced); the second balance moves SRAM leaves on an estimate that reads their clock
+nets later than extraction does; two run 7a scan links lost more than the 12 ps margin and are left to the ECO; one
+ECO round did not close run 8's block once buffers were needed (-2.5 ps left); the DRT-1231 control route was killed
+at 60% of its first pass, so the stop's cause is not settled.
 
-- hold at FF, -7.6 ps on 21 endpoints (run 8): the ECO places hold buffers, but its detailed route on the routed
-  block stops on pins without an access point (DRT-1231), so no patched layout has been written
-  (`runs/007-second-round.rst`, `runs/008-release.rst`);
-- core_clk skew, 82.7 ps at SS against 80 (run 8; run 6b 89.2).
+## Release 1.2
 
-Open without a check of their own: setup at SS fell to +6.4 ps in run 8 (from +30.6 in run 6b) and the path was not
-read; the input-port hold-buffer class (1,842 in run 8) was not reduced; trial 7x3 (46.7 ps of skew at global route)
-was not routed.
+Release 1.2 is the state of commit e451449 for the block: the flow of e96c44f (run 9 built it) with the pending
+rows removed and run 9's figures recorded. **1.2 is signed off**: `signoff run signoff/tsu.toml --release` passed
+on run 9's build. The one departure from a single `make signoff` is recorded in `runs/009-release.rst`: that run's
+own sign-off verdict was `SIGNOFF FAIL ... failed: slack` on the stale pending row alone (`nothing fails under the
+pending row tsu:slack: remove the row`), and the release sign-off ran afterwards on the same build at 8 cores.
 
-## Release 1.1
-
-Release 1.1 is commit 2b7bb4e, and **1.1 is not signed off**.
-Run 8 built it from a clean clone with an empty build folder: `make global-route` of commit 0bcb510, then `make
-signoff` from afb0175, which changed only the ECO scripts. The ECO route was given up after two router stops, the
-unpatched routed database went on to the final stage, and the sign-off and the own checks ran by hand at 6 and 3
-threads. Commit 2b7bb4e changes only the skew bad input's database and the layout check's scan walk, and those
-checks ran again from it. `signoff run --release` was not run, since items are open.
-
-The misses, each in `signoff/pending`:
-
-- hold at FF, -7.6 ps in func and in shift on 21 endpoints (input ports into the factor skid buffer);
-- clock skew, 82.7 ps at SS against 80 (own script; the sign-off's clocks check reads 78.7 ps).
-
-`make views` built the hand-off views from run 8's final database and read each back, with every model's minimum
-equal to flat timing (`runs/views-readback-run8.rst`, `doc/integration.rst`).
+`make views` built the hand-off views from run 9's final database and read each back, every model equal to flat
+timing and no minimum later (`runs/views-readback-run9.rst`, `doc/integration.rst`).
 The runs and their records are in `runs/index.rst`; the design review is `doc/design_review.rst`.
 
 ## Tests
