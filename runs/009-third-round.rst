@@ -241,16 +241,33 @@ DRT-1231 control route
 ----------------------
 
 The control patch (``tests/cases/eco_control_free_net.txt``) adds no cell and frees only ``net11519``, the
-scan-enable net of that flop, on the same routed database in the same ECO session (``TSU_ECO_PATCH``, 8 threads). Its
-first pass reached 60% in 10 min 52 s with no DRT-1231, where every ECO route with new buffers had stopped between 10
-and 20%. It was then killed by the kernel's out-of-memory killer, when the swaps-and-buffers route above started
-beside it (two routes of about 24 GB each); it did not finish its first pass. So the control gives no sign that the
-session's loading makes the pin lose its access point, and it does not rule it out past 60%. The stop comes with new
-cells in the block even though none stood near the pin.
+scan-enable net of that flop, on the same routed database in the same ECO session (``TSU_ECO_PATCH``). The route
+stopped in its first pass with no new cell in the block:
+
+.. code-block:: text
+
+   Completing 50% with 423 violations.
+   [ERROR DRT-1231] Pin gather.entry\[0\].row.bank_q\[10\]$_DFF_P_/SE does not have access point
+   ECO apply: detailed route stopped on a pin without access point, 1 more nets lose their wires (attempt 1)
+
+This section first said that the control reached 60% of its first pass with no DRT-1231. That was a misreading:
+the lines read were those of the second attempt, which the ECO's retry loop had started after the stop above, and
+which the kernel's out-of-memory killer ended at 60% when the swaps-and-buffers route started beside it. The log of
+that try (8 threads) shows the stop just after its 50% mark, 13 min 43 s in. The control ran again alone at 12 threads, with the
+router held to two passes (``-droute_end_iter 1``), and repeated it exactly: 423 markers, the same DRT-1231 on
+``gather.entry[0].row.bank_q[10]`` SE, one more scan-enable net freed, then a second attempt whose first pass left
+1,755 markers on the block that had been routed clean, and whose next pass left 1,727 (about 45 minutes in all).
+Most markers are M1 and M2 spacing (673 and 1,055 after the first pass).
+
+So the stop does not come from the new buffers. It comes from routing a block in detail while keeping its wires:
+with one net freed and no cell added, the router still worked over every region, broke spacing next to wires it
+had kept, and lost a pin's access point on a net that nothing had touched. Routing from the guides with every
+signal wire freed, as the flow's own detailed route does, was clean with 21 buffers added (below).
 
 The ECO stage now keeps incremental routing only for a patch that adds no cell. When cells are added, every signal
 net loses its wires after the incremental global route and the router works from the guides, as the flow's own
-detailed route does.
+detailed route does. A patch that only frees nets (the control's kind) still keeps the other wires, and the control
+shows that this path does not route this block clean; no release patch uses it.
 
 Swaps and buffers, routed from the guides
 -----------------------------------------
