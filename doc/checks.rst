@@ -89,5 +89,6 @@ Its bad inputs set the ports' margin against the clock's ideal edge instead of t
 (``tests/cases/hold_margins_no_reference.tcl``), and give the SRAM pins their hold margin without setup uncertainty,
 as run 8's margins did (``tests/cases/hold_margins_sram_setup.tcl``); each must stop the stage on its own line. On
 run 9's global-route database the second read ``hold margins: store.sram.buf0_bank0/wd_in[0] setup slack moved from
-569.07 to 599.07 ps``; it ran by hand after run 9's own checks, which had the first only.
+569.07 to 599.07 ps``; it ran by hand after run 9's own checks, which had the first only. Run 10's own checks ran
+both and caught each on its own line.
 The check covers one endpoint of each class, not every one.

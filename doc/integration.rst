@@ -12,8 +12,9 @@ These notes say what the chip must give each copy and what it gets back.
 The ports and their behaviour are specified in the interface specification, and the block's design in the
 specification.
 
-Every figure below comes from the routed and extracted database of run 9, the release run of release 1.2 (RTL
-119445e, flow of commit e96c44f), unless another run is named.
+Every figure below comes from the routed and extracted database of run 9 (RTL 119445e, flow of commit e96c44f),
+unless another run is named. Run 10, the release run of release 1.2, rebuilt the same final netlist and DEF from a
+clean checkout, with every sign-off figure equal.
 The timing figures measured on the views themselves are recorded in the run record *Views read-back on run 9*.
 The sign-off status is in the last section.
 
@@ -443,10 +444,17 @@ What the views leave out
 Sign-off
 ========
 
-Release 1.2 is signed off. Run 9's ``signoff run signoff/tsu.toml --release`` on its final database ended
-``SIGNOFF PASS tsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with setup +21.1 ps at SS,
-hold +4.1 ps at FF, clock slew 45.1 ps at TT against 60 ps and the port-register spread 24.3 ps against 50 ps
-(``runs/009-release.rst``), and every own check of the project passed. Nothing stands in a pending list.
+Release 1.2 is signed off. Run 10, ``make signoff`` from a clean checkout, ended SIGNOFF PASS with every own check
+of the project passing, and its ``signoff run signoff/tsu.toml --release`` ended ``SIGNOFF PASS tsu: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``, with setup +21.1 ps at SS, hold +4.1 ps at FF, clock slew
+45.1 ps at TT against 60 ps and the port-register spread 24.3 ps against 50 ps (``runs/010-release.rst``). Nothing
+stands in a pending list.
+
+The block keeps only 4.1 ps of hold at FF inside itself (a pass-through scan link), and 8 ps of hold uncertainty on
+top. Where a chip times its blocks flat, hold inside a block has read a few picoseconds worse than the block alone,
+because the chip's clock reaches the pin with its own slew and wire. The chip should therefore run a flat hold
+check at FF across each copy, with ``tsu.v`` and ``tsu.spef``, and not rely on the models alone for paths inside
+the block.
 
 Run 9 has 6,351 hold buffers, all inserted at global route after the second clock balance, a third of them at input
 ports. In run 3 the stage-2 pass-through flops spread toward the centre instead of the south-east column, and their

@@ -326,13 +326,25 @@ Cells count standard cells with taps, without the eight SRAMs.
      - 65,701
    * - 8 ECO, control route
      - 119445e
-     - run 8's routed database, no cell added, one scan-enable net freed; first pass at 60% after 10 min 52 s with no
-       DRT-1231, then killed by the out-of-memory killer beside a second route
+     - run 8's routed database, no cell added, one scan-enable net freed (8 threads); first pass stopped with
+       DRT-1231 on an untouched scan-enable pin just after 50%; the retry was killed by the out-of-memory killer
+       at 60% beside a second route (first recorded as reaching 60% without DRT-1231, a misreading)
      - not read
      - not read
      - not read
      - not run
-     - 1,343 at 60% of pass 0
+     - 423 at the stop, 1,343 at 60% of the retry
+     - 26,945
+     - 65,701
+   * - 8 ECO, control route again
+     - 119445e
+     - the same control alone at 12 threads, two router passes: the same DRT-1231 on the same pin, one more net
+       freed, then both passes of the retry (45 min in all)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 1,755 after pass 0, 1,727 after pass 1
      - 26,945
      - 65,701
    * - 8 ECO, swaps and buffers
@@ -359,6 +371,27 @@ Cells count standard cells with taps, without the eight SRAMs.
    * - 9
      - 119445e
      - detailed route (12 threads, 0 markers, 58 min), ECO with nothing to patch, GDS, whole sign-off run (extracted)
+     - +21.1
+     - 0
+     - +4.1 (func and shift, FF)
+     - 0
+     - clean (sign-off routing, DRC, LVS)
+     - 26,945
+     - 66,678
+   * - 10 (`record <010-release.rst>`__)
+     - 119445e
+     - global route, clean checkout of 6ffdd7e (release run, flow inputs of e96c44f)
+     - +41.6
+     - 0
+     - +9.6
+     - 0
+     - not run
+     - 26,945
+     - 68,742
+   * - 10
+     - 119445e
+     - detailed route (12 threads, 0 markers, 59 min), ECO with nothing to patch, GDS, ``make signoff`` ending SIGNOFF
+       PASS, then ``signoff run --release`` SIGNOFF PASS; final netlist and DEF equal to run 9's
      - +21.1
      - 0
      - +4.1 (func and shift, FF)

@@ -10,41 +10,41 @@ The block is hardened flat in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and th
 
 ![Routed block, run 9](doc/images/routed.png)
 
-The picture is the final database of run 9, the release run of release 1.2 (`runs/009-release.rst`): the SRAM row
-along the north edge, the logic below it, and the pass-through band along the south edge.
+The picture is the final database of run 9 (`runs/009-release.rst`), whose DEF the release run repeated exactly:
+the SRAM row along the north edge, the logic below it, and the pass-through band along the south edge.
 
-**Release 1.2 is signed off.** Run 9, the release run, rebuilt the block with `make signoff` from a clean clone
-of commit e96c44f with an empty build folder, and every own check passed. Its sign-off failed only because the
-pending list still held run 8's slack row, which nothing failed under any more; with the pending rows removed,
-`signoff run signoff/tsu.toml --release` on the same build ended `SIGNOFF PASS tsu: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults` (`runs/009-release.rst`).
+**Release 1.2 is signed off.** Run 10, the release run, rebuilt the block with `make signoff` from a clean clone
+of commit 6ffdd7e with an empty build folder. It ended `SIGNOFF PASS tsu: 28 passed` with every own check passing,
+and `signoff run signoff/tsu.toml --release` on the same build ended `SIGNOFF PASS tsu: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults` (`runs/010-release.rst`).
 
 ## Targets and measured results
 
-Run 9 (`runs/009-release.rst`) was built by `make signoff` from a clean clone of commit e96c44f with an empty build
-folder. Its figures come from `signoff run signoff/tsu.toml --record` on the extracted final layout unless a project
-script is named; `runs/signoff.csv` holds the recorded ones.
+Run 10 (`runs/010-release.rst`) was built by `make signoff` from a clean clone of commit 6ffdd7e with an empty
+build folder. Its final netlist and DEF are identical to those of run 9 (`runs/009-release.rst`), which built the
+same flow inputs from commit e96c44f. Its figures come from `signoff run signoff/tsu.toml --record` on the
+extracted final layout unless a project script is named; `runs/signoff.csv` holds the recorded ones.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup +21.1 ps at SS in func | run 9, e96c44f |
-| hold at FF | met, 8 ps uncertainty | +4.1 ps in func and in shift | run 9, e96c44f |
-| sustained throughput | at least 0.75 rows per cycle on the workload | 0.985 (8,315 cycles) | run 9, e96c44f |
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup +21.1 ps at SS in func | run 10, 6ffdd7e |
+| hold at FF | met, 8 ps uncertainty | +4.1 ps in func and in shift | run 10, 6ffdd7e |
+| sustained throughput | at least 0.75 rows per cycle on the workload | 0.985 (8,315 cycles) | run 10, 6ffdd7e |
 | one row per cycle on distinct banks | 1.0 | 1.000 (bench `+test=conflicts`, run 3's sign-off) | run 3, ca2445f |
-| operand arrival | at most six cycles after the beat, without conflicts | worst 5 cycles, 6 under pipeline holds (`make operand-arrival`) | `runs/operand-arrival.rst`, 5b4398e; passed again in run 9 |
-| starting utilization | 53% | 52.8% at the floorplan (`make layout-check`) | run 9, e96c44f |
-| outline | 3:2, wider than tall | die 204.444 x 136.08 um, frozen with the RTL | run 9, e96c44f |
-| size | about 65,000 placed cells (corrected from 50,000) | 57,398 at synthesis, 66,678 standard cells in the final database (`make slvt-share`) | run 9, e96c44f |
-| SLVT share | at most 35% of cells | 4.97% (`make slvt-share`) | run 9, e96c44f |
-| routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 516,336 um | run 9, e96c44f |
-| static IR drop | within 2% per rail, SRAMs at 2.0 mW | 0.72% (5.07 mV) | run 9, e96c44f |
-| power | no target | 68.2 mW on the workload at TT | run 9, e96c44f |
-| clock skew | within 80 ps on core_clk, SRAMs included | 55.2 ps at SS, 33.5 ps at FF (`make skew`); sign-off 52.8 ps | run 9, e96c44f |
-| clock slew, port-register spread | 60 ps at TT, 50 ps | 45.1 ps, 24.3 ps | run 9, e96c44f |
-| pass-through | exactly two stages each way | every bench run, on the RTL and both netlists | run 9, e96c44f |
-| scan | 9 chains, 0 to 7 within 10% | 1,251 to 1,252 flops on chains 0 to 7, 82 on chain 8, all nine shift (`scripts/scan_shift.sh`) | run 9, e96c44f |
-| coverage | 90% of lines and branches | 99.7% lines, 96.3% branches | run 9, e96c44f |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | run 9, e96c44f |
+| operand arrival | at most six cycles after the beat, without conflicts | worst 5 cycles, 6 under pipeline holds (`make operand-arrival`) | `runs/operand-arrival.rst`, 5b4398e; passed again in run 10 |
+| starting utilization | 53% | 52.8% at the floorplan (`make layout-check`) | run 10, 6ffdd7e |
+| outline | 3:2, wider than tall | die 204.444 x 136.08 um, frozen with the RTL | run 10, 6ffdd7e |
+| size | about 65,000 placed cells (corrected from 50,000) | 57,398 at synthesis, 66,678 standard cells in the final database (`make slvt-share`) | run 10, 6ffdd7e |
+| SLVT share | at most 35% of cells | 4.97% (`make slvt-share`) | run 10, 6ffdd7e |
+| routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 516,336 um | run 10, 6ffdd7e |
+| static IR drop | within 2% per rail, SRAMs at 2.0 mW | 0.72% (5.07 mV) | run 10, 6ffdd7e |
+| power | no target | 68.2 mW on the workload at TT | run 10, 6ffdd7e |
+| clock skew | within 80 ps on core_clk, SRAMs included | 55.2 ps at SS, 33.5 ps at FF (`make skew`); sign-off 52.8 ps | run 10, 6ffdd7e |
+| clock slew, port-register spread | 60 ps at TT, 50 ps | 45.1 ps, 24.3 ps | run 10, 6ffdd7e |
+| pass-through | exactly two stages each way | every bench run, on the RTL and both netlists | run 10, 6ffdd7e |
+| scan | 9 chains, 0 to 7 within 10% | 1,251 to 1,252 flops on chains 0 to 7, 82 on chain 8, all nine shift (`scripts/scan_shift.sh`) | run 10, 6ffdd7e |
+| coverage | 90% of lines and branches | 99.7% lines, 96.3% branches | run 10, 6ffdd7e |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | run 10, 6ffdd7e |
 
 The SRAM timing and power rest on fakeram's typical-only view, so every SRAM path figure is an estimate.
 
@@ -62,7 +62,7 @@ The third round (`runs/009-third-round.rst`) changed the flow at the causes that
 - the routed-database ECO swaps cells to slower threshold voltages before it adds hold buffers, and routes every
   signal net again from its guides when it adds cells (shown on run 8's database: hold -7.6 to -2.5 ps).
 
-Run 9's routed block met setup and hold on the ECO's extraction, so its ECO stage changed nothing.
+The routed block of runs 9 and 10 met setup and hold on the ECO's extraction, so the ECO stage changed nothing.
 
 ## Closed and open
 
@@ -74,19 +74,20 @@ group and every own check. `signoff/pending` is gone, since nothing is open.
 Known weaknesses, without a check of their own: the hold repair at global route leaves input-port endpoints at 8 to
 9 ps against its 14 ps aim (not traced); the second balance moves SRAM leaves on an estimate that reads their clock
 nets later than extraction does; two run 7a scan links lost more than the 12 ps margin and are left to the ECO; one
-ECO round did not close run 8's block once buffers were needed (-2.5 ps left); the DRT-1231 control route was killed
-at 60% of its first pass, so the stop's cause is not settled.
+ECO round did not close run 8's block once buffers were needed (-2.5 ps left); an ECO patch that only frees nets
+keeps every other wire and does not route this block clean (the DRT-1231 control route, `runs/009-third-round.rst`).
 
 ## Release 1.2
 
-Release 1.2 is the state of commit e451449 for the block: the flow of e96c44f (run 9 built it) with the pending
-rows removed and run 9's figures recorded. **1.2 is signed off**: `signoff run signoff/tsu.toml --release` passed
-on run 9's build. The one departure from a single `make signoff` is recorded in `runs/009-release.rst`: that run's
-own sign-off verdict was `SIGNOFF FAIL ... failed: slack` on the stale pending row alone (`nothing fails under the
-pending row tsu:slack: remove the row`), and the release sign-off ran afterwards on the same build at 8 cores.
+Release 1.2 is commit 6ffdd7e for the block, the flow of e96c44f with run 9's records. **1.2 is signed off**: run 10,
+one `make signoff` of a clean clone with an empty build folder, ended SIGNOFF PASS with every own check passing,
+and `signoff run signoff/tsu.toml --release` passed on the same build (`runs/010-release.rst`). Run 9 had built
+the same block, but its own sign-off failed on a pending row that nothing failed under any more, so its release
+sign-off ran separately (`runs/009-release.rst`).
 
-`make views` built the hand-off views from run 9's final database and read each back, every model equal to flat
-timing and no minimum later (`runs/views-readback-run9.rst`, `doc/integration.rst`).
+The hand-off views of run 10 were built from its final database and read back inside `make signoff`, every model
+equal to flat timing and no minimum later. They equal run 9's apart from dates and paths in their headers
+(`runs/views-readback-run9.rst`, `doc/integration.rst`).
 The runs and their records are in `runs/index.rst`; the design review is `doc/design_review.rst`.
 
 ## Tests
