@@ -259,7 +259,8 @@ Rows 24 to 28 come from run 8's sign-off and the trials of run 9 (``runs/009-thi
      - Hold misses first take slower threshold voltages on their paths where setup allows, with no wire changed;
        buffers are added only for the rest, and then every signal net is routed again from its guides.
      - Run 8's routed database: swaps alone took sign-off hold from -7.6 ps on 21 endpoints to -5.6 ps on 9, setup
-       unchanged at +6.4 ps; the swaps-and-buffers route on the same database (``runs/009-release.rst``).
+       unchanged at +6.4 ps; the swaps-and-buffers route on the same database, and the control route with no cell
+       added, which stopped the same way (``runs/009-third-round.rst``).
    * - 28
      - An SRAM clock pin's own hold uncertainty also removed the clock's 30 ps of setup uncertainty on that pin, so
        the repair read the SRAM address and write-data paths 30 ps better than sign-off (trial 9a,
