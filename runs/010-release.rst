@@ -118,6 +118,51 @@ The bad inputs now include the SRAM setup case of the class margins, which run 9
 caught on this run's global-route database with its own line:
 ``hold margins: store.sram.buf0_bank0/wd_in[0] setup slack moved from 569.07 to 599.07 ps``.
 
+Input-port hold at global route
+===============================
+
+Runs 9 and 10 leave the global-route stage with +9.64 ps of hold at FF on ``fac_skid.tail_q[34]`` (from
+``fac_data[34]``), under the 14 ps that the repair works to for input ports. Read on run 9's ``5_1_grt.odb`` with the
+SDC after the global-route estimate, only two of the 408 input-port endpoints below 30 ps lie under 11 ps:
+``fac_skid.tail_q[34]`` at 8.73 ps and ``row_skid.tail_q[29]`` at 9.78 ps. The other classes bottom out at 11.15 ps.
+Both capture on a skid buffer's gated tail branch, 32 and 26 ps after the register that the SDC takes as the mean
+clock arrival, and each path holds one hold buffer and the port buffer.
+
+To see where the slack went, the global-route stage ran again on run 9's ``4_cts.odb`` with a hook that read the
+SDC and wrote the database right after the repair, ahead of the stage's detailed placement and incremental global
+route (4 threads, 34 minutes). It repeated the stage exactly (6,351 hold buffers, +41.63 / +9.64 ps at the end).
+Right after the repair, with the margins off and the SDC read again, the same paths had:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - after the repair (ps)
+     - end of the stage (ps)
+     - data path after the repair / at the end (ps)
+   * - ``fac_skid.tail_q[34]``
+     - 18.65
+     - 8.73
+     - 63.42 / 54.41
+   * - ``row_skid.tail_q[29]``
+     - 14.67
+     - 9.78
+     - not split
+   * - worst endpoint
+     - 12.00
+     - 9.64
+     -
+
+The capture clock did not move (260.25 ps at the flop in both), and the reference register's arrival moved by
+0.9 ps. The loss is in the data path: the port's own delay fell from 16.70 to 11.27 ps, the hold buffer's from 28.62
+to 24.16 ps and the port buffer's from 17.99 to 15.24 ps. The legalization moved ``hold14750`` by 1.6 um, too little
+for that. The port net runs about 45 um south from the north edge and 30 um east to the skid buffer, and the repair
+timed the nets that it had just changed on heavier parasitics than the global routes that they got afterwards. With
+the placement estimate on the final database, the same endpoint reads 20.42 ps, close to the repair's 18.65 ps.
+So on long port nets the repair's own view of a new hold buffer is about 5 to 10 ps slower than the global route.
+The stage has no hold repair after its last global route, and none was added: the extracted hold of both endpoints
+passed, and the block's worst hold at sign-off is a pass-through scan link.
+
 What did not run
 ================
 

@@ -399,3 +399,14 @@ Cells count standard cells with taps, without the eight SRAMs.
      - clean (sign-off routing, DRC, LVS)
      - 26,945
      - 66,678
+   * - 10 trace
+     - 119445e
+     - global-route stage again on run 9's ``4_cts.odb`` with the database written right after the repair; the stage
+       repeated exactly (input-port hold traced in ``runs/010-release.rst``)
+     - +41.6
+     - 0
+     - +9.6 (+12.0 right after the repair)
+     - 0
+     - not run
+     - 26,945
+     - 68,742
