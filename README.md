@@ -71,12 +71,13 @@ passing on the RTL and both netlists, so there is no `tb/pending`), coverage, mu
 `shift`, the flow to GDS with a routed-database ECO stage, the hand-off views with min libraries, every sign-off
 group and every own check. `signoff/pending` is gone, since nothing is open.
 
-Known weaknesses, without a check of their own: the hold repair at global route leaves two input-port endpoints at 8.7 and
-9.8 ps against its 14 ps aim, because it times the nets it has just changed on heavier parasitics than their later
-global routes (traced in `runs/010-release.rst`; no repair follows the last global route); the second balance moves SRAM leaves on an estimate that reads their clock
-nets later than extraction does; two run 7a scan links lost more than the 12 ps margin and are left to the ECO; one
-ECO round did not close run 8's block once buffers were needed (-2.5 ps left); an ECO patch that only frees nets
-keeps every other wire and does not route this block clean (the DRT-1231 control route, `runs/009-third-round.rst`).
+Known weaknesses, without a check of their own: the hold repair at global route leaves two input-port endpoints at 8.7
+and 9.8 ps against its 14 ps aim, because it times the nets it has just changed on heavier parasitics than their later
+global routes (traced in `runs/010-release.rst`; no repair follows the last global route); the second balance moves
+SRAM leaves on an estimate that reads their clock nets later than extraction does; two run 7a scan links lost more
+than the 12 ps margin and are left to the ECO; one ECO round did not close run 8's block once buffers were needed
+(-2.5 ps left); an ECO patch that only frees nets keeps every other wire and does not route this block clean (the
+DRT-1231 control route, `runs/009-third-round.rst`).
 
 ## Release 1.2
 
