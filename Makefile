@@ -90,7 +90,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(INPUTS)/flow/resize_pre.tc
 
 # The tree, then its balance on global-route parasitics in a session of its own
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(INPUTS)/flow/cts_pre.tcl $(INPUTS)/flow/cts_post.tcl \
-  $(INPUTS)/flow/clock_balance.tcl $(INPUTS)/flow/clock_procs.tcl
+  $(INPUTS)/flow/clock_leaves.tcl $(INPUTS)/flow/scan_reorder.tcl $(INPUTS)/flow/clock_balance.tcl $(INPUTS)/flow/clock_procs.tcl
 	$(ORFS) do-4_1_cts
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb $(INPUTS)/flow/clock_rebalance.tcl $(INPUTS)/flow/clock_procs.tcl
@@ -204,7 +204,7 @@ scan-shift: global-route
 # They depend on the files they read and not on the stage targets, which copy
 # the sources first and so could start the flow again for a source edited since.
 $(RESULTS)/6_final.spef: $(RESULTS)/6_final.gds ;
-$(RESULTS)/scan_chains.txt: $(RESULTS)/3_3_place_gp.odb ;
+$(RESULTS)/scan_chains.txt: $(RESULTS)/4_1_cts.odb ;
 
 skew: $(BUILD)/final.odb $(RESULTS)/6_final.spef
 	scripts/clock_skew.sh $(BUILD)/final.odb $(RESULTS)/6_final.spef

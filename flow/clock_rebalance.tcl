@@ -39,7 +39,7 @@ set port_lead 12.0
 set ::port_registers [dict create]
 foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max 20] {
-  dict set ::port_registers [get_full_name [[$path pin] instance]] 1
+  dict set ::port_registers [[sta::sta_to_db_inst [[$path pin] instance]] getName] 1
 }
 puts "clock rebalance: [dict size $::port_registers] registers within 20 ps of a hold miss from an input port"
 
@@ -107,7 +107,58 @@ puts "clock rebalance: [dict size $::port_groups] of [dict size $groups] leaves 
 set moves {}
 set plan {}
 set ::balance_left {}
+
+# Clock gates of port registers
+# A leaf below a clock gate moves up no further than the gate's output, so a
+# gated branch of port registers stayed near the 98th percentile where the
+# first balance put it, 26 to 32 ps after the mean in release 1.2, and its
+# input ports needed hold buffers. Where every leaf of a gate holds port
+# registers, the gate itself moves up the tree toward the port target.
+set gate_groups [dict create]
 dict for {key arrivals} $groups {
+  set net [[sta::sta_to_db_pin [get_pins $key]] getNet]
+  for {set hops 0} {$hops < 20} {incr hops} {
+    set driver [balance_driver $net]
+    if {$driver eq "NULL"} break
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      dict lappend gate_groups [balance_pin_name [$driver findITerm CLK]] $key
+      break
+    }
+    set net [[balance_input $driver] getNet]
+  }
+}
+set handled [dict create]
+set gates_moved 0
+dict for {gate keys} $gate_groups {
+  set all_port 1
+  set arrivals {}
+  foreach key $keys {
+    if {![dict exists $::port_groups $key]} {
+      set all_port 0
+    }
+    lappend arrivals {*}[dict get $groups $key]
+  }
+  if {!$all_port || [dict exists $groups $gate]} continue
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set target [expr {$median - $port_lead}]
+  if {$mean <= $target + $rebalance_tolerance} continue
+  set root [sta::sta_to_db_pin [get_pins $gate]]
+  lassign [balance_best_up $root [expr {[balance_arrival $gate] - ($mean - $target)}]] net hops
+  if {$hops} {
+    lappend moves $root $net
+    lappend ::balance_left [[$root getNet] getName]
+    foreach key $keys {
+      dict set handled $key 1
+    }
+    incr gates_moved
+    puts [format "  %s %+.1f ps late (%d sinks, %d leaves), gate up %d nets" $gate [expr {$mean - $target}] \
+      [llength $arrivals] [llength $keys] $hops]
+  }
+}
+puts "clock rebalance: $gates_moved clock gates of port registers moved up"
+
+dict for {key arrivals} $groups {
+  if {[dict exists $handled $key]} continue
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
   set target [expr {[dict exists $::port_groups $key] ? $median - $port_lead : $median}]
   if {$mean > $target + $rebalance_tolerance} {

@@ -16,6 +16,8 @@ set ::clock_tree_built 1
 source $::env(TSU_SDC)
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_leaves.tcl]
+source [file join [file dirname [info script]] scan_reorder.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # The balance ends with a fresh placement estimate

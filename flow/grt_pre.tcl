@@ -20,13 +20,24 @@ source $::env(TSU_SDC)
 # before those parasitics, the port budgets that the repair worked against
 # were a few ps off the ones that sign-off and scripts/hold_classes.tcl read.
 source [file join [file dirname [info script]] hold_margins.tcl]
+
+# Hold cells
+# The platform bars every *xp* cell, the HB delay cells among them. For hold
+# repair alone they are freed: HB4xp67 gives about 38 ps at FF for 0.102 um2,
+# where a BUFx2 gives about 15 ps for 0.073 um2, so a hold fix takes about a
+# third of the cells and half the area. The resizer picks its hold cell by
+# delay per area.
+set ::hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 if {[llength [info commands ::tsu_flow_repair_timing_helper]] == 0} {
   rename ::repair_timing_helper ::tsu_flow_repair_timing_helper
   proc ::repair_timing_helper {args} {
     set ::clock_tree_built 1
     source $::env(TSU_SDC)
     hold_margins_apply
-    ::tsu_flow_repair_timing_helper {*}$args
+    ::tsu_flow_repair_timing_helper -setup {*}$args
+    unset_dont_use $::hold_cells
+    ::tsu_flow_repair_timing_helper -hold {*}$args
+    set_dont_use $::hold_cells
     hold_margins_remove
   }
 }
