@@ -29,19 +29,15 @@ estimate_parasitics -global_routing
 # The port budgets follow the mean clock arrival on these parasitics
 source $::env(TSU_SDC)
 
-# Port registers
-# Input ports have a 0 ps hold budget from the mean clock arrival, so a port
-# register clocked after the mean needs hold buffers (1,839 in run 6b), and so
-# does a pass-through stage-2 flop clocked after its stage-1 flop. Leaves that
-# hold pass-through flops, or registers with less than 20 ps of hold slack from
-# an input port, aim 12 ps before the others.
+# Pass-through leaves
+# Input ports have a 0 ps hold budget from the mean clock arrival, and the
+# pass-through's 512 bits run port, stage 1, stage 2, port with no logic
+# between, so leaves that hold pass-through flops aim 12 ps before the others.
+# The rule once named the other port registers too, but matched them by a
+# timing name without escapes and so found only 3 leaves. Found correctly
+# (trial 13e), 87 leaves took the lead, the input-port hold cells stayed at
+# 914 and the skew rose by 6 ps, so the lead stays with the pass-through.
 set port_lead 12.0
-set ::port_registers [dict create]
-foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 100000 \
-  -endpoint_path_count 1 -slack_max 20] {
-  dict set ::port_registers [[sta::sta_to_db_inst [[$path pin] instance]] getName] 1
-}
-puts "clock rebalance: [dict size $::port_registers] registers within 20 ps of a hold miss from an input port"
 
 # Leaf groups
 # A sink's group is the driver of its clock net, keyed by the driver's clock
@@ -78,7 +74,7 @@ proc rebalance_groups {} {
       lappend flops $arrival
     }
     dict lappend groups [balance_pin_name $root] $arrival
-    if {[dict exists $::port_registers [$inst getName]] || [string match pass_through.* [$inst getName]]} {
+    if {[string match pass_through.* [$inst getName]]} {
       dict set ::port_groups [balance_pin_name $root] 1
     }
   }
@@ -97,7 +93,7 @@ proc rebalance_summary {label flops} {
 
 lassign [rebalance_groups] groups flops
 set median [rebalance_summary "before" $flops]
-puts "clock rebalance: [dict size $::port_groups] of [dict size $groups] leaves hold port registers"
+puts "clock rebalance: [dict size $::port_groups] of [dict size $groups] leaves hold pass-through flops"
 
 # Late leaves move up, early ones get delay buffers
 # Every move is chosen on the routed estimate first and made afterwards in
@@ -108,12 +104,10 @@ set moves {}
 set plan {}
 set ::balance_left {}
 
-# Clock gates of port registers
+# Clock gates of the pass-through
 # A leaf below a clock gate moves up no further than the gate's output, so a
-# gated branch of port registers stayed near the 98th percentile where the
-# first balance put it, 26 to 32 ps after the mean in release 1.2, and its
-# input ports needed hold buffers. Where every leaf of a gate holds port
-# registers, the gate itself moves up the tree toward the port target.
+# gate whose leaves all hold pass-through flops moves up the tree itself,
+# toward their target.
 set gate_groups [dict create]
 dict for {key arrivals} $groups {
   set net [[sta::sta_to_db_pin [get_pins $key]] getNet]
@@ -130,15 +124,15 @@ dict for {key arrivals} $groups {
 set handled [dict create]
 set gates_moved 0
 dict for {gate keys} $gate_groups {
-  set all_port 1
+  set all_pass 1
   set arrivals {}
   foreach key $keys {
     if {![dict exists $::port_groups $key]} {
-      set all_port 0
+      set all_pass 0
     }
     lappend arrivals {*}[dict get $groups $key]
   }
-  if {!$all_port || [dict exists $groups $gate]} continue
+  if {!$all_pass || [dict exists $groups $gate]} continue
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
   set target [expr {$median - $port_lead}]
   if {$mean <= $target + $rebalance_tolerance} continue
@@ -155,7 +149,7 @@ dict for {gate keys} $gate_groups {
       [llength $arrivals] [llength $keys] $hops]
   }
 }
-puts "clock rebalance: $gates_moved clock gates of port registers moved up"
+puts "clock rebalance: $gates_moved clock gates of the pass-through moved up"
 
 dict for {key arrivals} $groups {
   if {[dict exists $handled $key]} continue
