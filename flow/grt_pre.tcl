@@ -22,11 +22,11 @@ source $::env(TSU_SDC)
 source [file join [file dirname [info script]] hold_margins.tcl]
 
 # Hold cells
-# The platform bars every *xp* cell, the HB delay cells among them. For hold
-# repair alone they are freed: HB4xp67 gives about 38 ps at FF for 0.102 um2,
-# where a BUFx2 gives about 15 ps for 0.073 um2, so a hold fix takes about a
-# third of the cells and half the area. The resizer picks its hold cell by
-# delay per area.
+# The platform bars every *xp* cell, the HB delay cells among them. They are
+# freed for hold repair alone, which picks its cell by delay per area: an
+# HB4xp67 gives about 38 ps at FF for 0.102 um2, a BUFx2 about 15 ps for
+# 0.073 um2. On release 1.2's tree the repair took 3,501 HB4xp67 where it had
+# taken 6,351 BUFx2 (trial 13h).
 set ::hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 if {[llength [info commands ::tsu_flow_repair_timing_helper]] == 0} {
   rename ::repair_timing_helper ::tsu_flow_repair_timing_helper
