@@ -103,7 +103,7 @@ cts: inputs
 
 # Routing
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(INPUTS)/flow/grt_pre.tcl $(INPUTS)/flow/grt_post.tcl \
-  $(INPUTS)/flow/hold_margins.tcl $(INPUTS)/flow/clock_procs.tcl
+  $(INPUTS)/flow/hold_margins.tcl $(INPUTS)/flow/hold_trim.tcl $(INPUTS)/flow/clock_procs.tcl
 	$(ORFS) do-5_1_grt
 
 # Detailed routing runs at a pinned thread count, so that it repeats exactly,

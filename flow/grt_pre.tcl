@@ -20,6 +20,7 @@ source $::env(TSU_SDC)
 # before those parasitics, the port budgets that the repair worked against
 # were a few ps off the ones that sign-off and scripts/hold_classes.tcl read.
 source [file join [file dirname [info script]] hold_margins.tcl]
+source [file join [file dirname [info script]] hold_trim.tcl]
 
 # Hold cells
 # The platform bars every *xp* cell, the HB delay cells among them. They are
@@ -37,6 +38,11 @@ if {[llength [info commands ::tsu_flow_repair_timing_helper]] == 0} {
     ::tsu_flow_repair_timing_helper -setup {*}$args
     unset_dont_use $::hold_cells
     ::tsu_flow_repair_timing_helper -hold {*}$args
+    global_route -start_incremental
+    hold_trim [expr {$::env(HOLD_SLACK_MARGIN) + 0.5}]
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
     set_dont_use $::hold_cells
     hold_margins_remove
   }
