@@ -39,7 +39,7 @@ if {[llength [info commands ::tsu_flow_repair_timing_helper]] == 0} {
     unset_dont_use $::hold_cells
     ::tsu_flow_repair_timing_helper -hold {*}$args
     global_route -start_incremental
-    hold_trim [expr {$::env(HOLD_SLACK_MARGIN) + 0.5}]
+    hold_trim [expr {$::env(HOLD_SLACK_MARGIN) + 0.5}] [expr {320.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing

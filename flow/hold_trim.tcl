@@ -25,7 +25,21 @@ proc hold_trim_worst {pins} {
   return $worst
 }
 
-proc hold_trim {margin} {
+# Worst slew at the loads of a hold cell's output
+proc hold_trim_slew {name} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# The smaller HB cells are weak drivers, so a size also has to keep its loads'
+# slew within the repair's own slew margin of the 320 ps limit.
+proc hold_trim {margin {slew_limit 272.0}} {
   set worst_before [sta::worst_slack -min]
   set sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
   set cells {}
@@ -49,7 +63,8 @@ proc hold_trim {margin} {
     foreach smaller [lrange $sizes 0 [expr {[lsearch $sizes $size] - 1}]] {
       replace_cell $cell ${smaller}_ASAP7_75t_$flavour
       if {[get_property [get_pins $name/Y] slack_min] >= $margin
-          && [hold_trim_worst $loads] >= $loads_slack - 0.01} {
+          && [hold_trim_worst $loads] >= $loads_slack - 0.01
+          && [hold_trim_slew $name] <= $slew_limit} {
         set chosen $smaller
         break
       }
