@@ -13,6 +13,7 @@ that changed a rule of the specification or the structure of the clock tree.
 Rows 20 to 23 come from run 6b's sign-off and the trials of run 7 (``runs/007-second-round.rst``), and review the
 changes to the flow's structure that followed.
 Rows 24 to 28 come from run 8's sign-off and the trials of run 9 (``runs/009-third-round.rst``).
+Rows 29 to 33 come from the power and area of release 1.2 and the trials of run 11 (``runs/011-trials.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +270,36 @@ Rows 24 to 28 come from run 8's sign-off and the trials of run 9 (``runs/009-thi
      - The class margins set the SDC's setup uncertainty on the SRAM pins with the hold margin, check that an SRAM
        endpoint's setup slack does not move, and unset both afterwards.
      - Session on trial 9a's tree-step database (``runs/009-third-round.rst``); the release run's setup at SS.
+   * - 29
+     - The tree builder stops splitting a branch below 15 sinks, so release 1.2 had 1,193 BUFx12 leaves of 8.5
+       flops on average and 872 dummy loads; its 1,645 BUFx12 drew 9.24 of the clock network's 10.64 mW at global
+       route, nearly as much as all the combinational logic.
+     - medium
+     - ``flow/clock_leaves.tcl`` removes the dummy loads and clusters the flops below each all-leaf buffer again,
+       at most 32 flops within 36 um a leaf, each leaf on the smallest buffer that keeps 40 ps of slew at SS.
+     - Trials 13a and 13g: 6.60 mW at global route, skew 45.9 ps at SS and 25.7 ps at FF
+       (``runs/011-trials.rst``).
+   * - 30
+     - Hold repair could use only BUFx2, since the platform bars every ``*xp*`` cell: 6,351 cells and 463 um2 at
+       global route, 9.5% of the standard cells. With the HB cells freed, one HB4xp67 size overshot the margin by
+       34 ps on average on func paths.
+     - medium
+     - The HB cells are freed for hold repair alone, and ``flow/hold_trim.tcl`` then gives each hold cell the
+       smallest HB size that keeps the margin through it and over its input net's other loads.
+     - Trials 13h, 13d and 13g: 2,891 cells and 220.3 um2 at global route, hold +11.3 ps at FF.
+   * - 31
+     - Chains stitched before the tree joined flops on different leaves in 2,806 links, and each such link carried
+       the leaves' skew into hold buffers (960 scan-link buffers in trial 13a).
+     - low
+     - ``flow/scan_reorder.tcl`` orders each chain by leaf after the tree, with members, lengths and last flops
+       unchanged, and rewrites the chain file.
+     - Trial 13b: 878 links between leaves, 473 scan-link buffers; the scan shift check on the routed database.
+   * - 32
+     - The second balance matched port registers by timing names without escapes against database names with
+       them, so the 12 ps lead reached 3 leaves besides the pass-through, and release 1.2 clocked the skid-buffer
+       tails at the mean clock arrival instead of ahead of it (fac_skid -0.1 ps, vin_skid +7.6 ps, row_skid
+       -13.4 ps at SS on run 10's global-route database).
+     - low
+     - Matched correctly, the lead left the input-port hold cells at 914 and raised the skew by 6 ps, so the rule
+       now names the pass-through alone, whose gate also moves up the tree when all its leaves lead.
+     - Trials 13c (no lead: 1,125 pass-through buffers against 865) and 13e.

@@ -989,12 +989,54 @@ The SRAM clock pins are at the top of the macros near the north edge, which make
 Skew is held within 80 ps over all ``core_clk`` sinks, SRAMs included, and a project script measures it.
 The tree builder alone left 176 ps of skew at SS on the routed block of run 3, so a balance step follows it in the
 flow.
+
+The tree builder stops halving a branch once it holds 15 sinks or fewer, so it ends with leaves of about nine flops
+(1,193 leaves with 8.5 flops on average in release 1.2), each on a BUFx12, and it evens out the halves with dummy
+loads.
+A BUFx12 can drive far more than nine flops within the slew limit, so the leaves are formed again after the tree
+builder.
+The dummy loads are removed.
+Below every buffer or clock gate whose loads are all leaves, the flops are split along the longer side of their
+bounding box until each cluster holds at most 32 flops within a half-perimeter of 36 um.
+The span stays below the 40 um at which the balance step spreads a leaf net.
+Each cluster gets one buffer at its centroid, of the smallest size in the list below that keeps the clock slew at
+its flops within 40 ps at SS with placement parasitics.
+Sign-off allows 60 ps of clock-pin slew at TT, and the 40 ps at SS before routing leaves room for the routed wires.
+
+.. list-table:: Leaf buffers after clustering (trial 13d, release 1.2's placement)
+   :header-rows: 1
+
+   * - Buffer
+     - Leaves
+     - Flops per leaf (mean)
+   * - BUFx4
+     - 234
+     - 6.3
+   * - BUFx6f
+     - 227
+     - 18.2
+   * - BUFx8
+     - 63
+     - 26.8
+   * - BUFx10
+     - 79
+     - 29.7
+   * - BUFx12
+     - 15
+     - 31.8
+
+The clock gates sit at the centroid of the clock pins that they drive, placed before the tree is built.
+Each scan chain is then ordered so that the flops of one leaf follow each other, in the order of the leaf's first
+flop along the chain, with the chain's members and last flop unchanged.
+A link between two leaves carries their skew into a hold fix, and the order cuts such links from 2,806 to 878.
+
 Each SRAM clock pin gets a buffer of its own, and every clock gate whose branch arrives early gets delay buffers
 ahead of its clock pin, up to the 98th percentile of the flop arrivals.
 A second balance follows on global-route parasitics, after which every leaf whose sinks arrive late moves up the
 tree and every early one gets delay buffers, against the median flop arrival at SS.
-Leaves that hold port registers aim 12 ps ahead of the median, because the input ports have no hold budget against
-the mean clock arrival.
+Leaves that hold pass-through flops aim 12 ps ahead of the median, because both ends of the pass-through are ports
+with no hold budget against the mean clock arrival.
+A clock gate whose leaves are all such leaves moves up the tree itself, since a leaf cannot move past its gate.
 ``ring_clk`` has a small separate tree for its 82 flops.
 
 

@@ -54,12 +54,6 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports {scan_en scan_mode}]
 eco_report "before repair"
 
-if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
-  puts "ECO: no setup or hold miss, database unchanged"
-  close [open $eco_patch w]
-  exit
-}
-
 # Cells and connections before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -71,10 +65,93 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] 1
 }
 
-# Setup by threshold-voltage swaps
+# Slew by threshold-voltage swaps
+# Global route reads some long nets faster than extraction does, so a driver
+# whose loads see more than 95% of the 320 ps limit takes its next faster
+# threshold voltage (R to L, L to SL), whose outline and pins are the same.
+# The swap stays where the net's slew falls and no hold slack through the
+# driver, nor the block's worst, falls below the hold aim of the swaps below.
+set eco_slew_aim 304.0
+
+proc eco_faster {master_name} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L)$} $master_name - stem vt]} {
+    return ""
+  }
+  set faster [expr {$vt eq "R" ? "${stem}L" : "${stem}SL"}]
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $faster]} {
+      return ""
+    }
+  }
+  return $faster
+}
+
+proc eco_net_slew {driver} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc eco_slew_swaps {aim hold_aim} {
+  set db [ord::get_db]
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $aim} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      dict set drivers [get_full_name $driver] 1
+    }
+  }
+  set swaps 0
+  foreach name [dict keys $drivers] {
+    set driver [get_pins $name]
+    set iterm [sta::sta_to_db_pin $driver]
+    if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    set inst [$iterm getInst]
+    set old [[$inst getMaster] getName]
+    if {[string match ICG* $old] || $old eq "fakeram_256x64"} continue
+    set new [eco_faster $old]
+    while {$new ne "" && [$db findMaster $new] ne "NULL"} {
+      set slew_before [eco_net_slew $driver]
+      set hold_floor [expr {min($hold_aim, [get_property $driver slack_min])}]
+      set worst_floor [expr {min($hold_aim, [sta::worst_slack -min])}]
+      $inst swapMaster [$db findMaster $new]
+      set slew_after [eco_net_slew $driver]
+      if {$slew_after >= $slew_before || [get_property $driver slack_min] < $hold_floor
+          || [sta::worst_slack -min] < $worst_floor} {
+        $inst swapMaster [$db findMaster $old]
+        break
+      }
+      puts [format "ECO slew swap: %s %s to %s, worst load slew %.1f to %.1f ps" [$inst getName] $old $new \
+        $slew_before $slew_after]
+      incr swaps
+      if {$slew_after <= $aim} break
+      set old $new
+      set new [eco_faster $old]
+    }
+  }
+  puts "ECO slew swaps: $swaps swaps on [dict size $drivers] drivers of loads above $aim ps"
+  return [dict size $drivers]
+}
+
 # A swap marks its nets dirty in the global router, which must be set up for
 # it (without, swapMaster crashed in the router's callback).
 global_route -start_incremental
+set slew_drivers [eco_slew_swaps $eco_slew_aim 4.0]
+
+if {$slew_drivers == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+  puts "ECO: no setup, hold or slew miss, database unchanged"
+  close [open $eco_patch w]
+  exit
+}
+
+# Setup by threshold-voltage swaps
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100 \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -skip_size_down

@@ -410,3 +410,24 @@ Cells count standard cells with taps, without the eight SRAMs.
      - not run
      - 26,945
      - 68,742
+   * - 11 (`record <011-trials.rst>`__)
+     - 119445e
+     - trials 13a to 13h from run 10's placement: tree step, second balance and global route (4 threads each)
+     - +40.2 to +41.6
+     - 0
+     - +7.8 to +11.3
+     - 0
+     - not run
+     - 26,945
+     - 63,834 (13d)
+   * - 11 (13g)
+     - 119445e
+     - global route with the flow of 8297c7a (leaf clusters, scan order, pass-through gate move, HB hold cells and
+       their trim)
+     - +40.3
+     - 0
+     - +11.3
+     - 0
+     - not run
+     - 26,945
+     - 63,834
