@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(INPUTS)/flow/config.mk INPUTS=$(INPUTS) \
 	WORK_HOME=$(BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts global-route route final image routed-image check-floorplan early bench function model four-state four-state-netlist window-gates operand-arrival scan-shift skew slvt-share layout-check bad-inputs own-checks ci inputs signoff views clean
+.PHONY: all synth floorplan place cts global-route route final image routed-image check-floorplan early bench function model four-state four-state-netlist window-gates operand-arrival sram-activity scan-shift skew slvt-share layout-check bad-inputs own-checks ci inputs signoff views clean
 
 all: place
 
@@ -191,6 +191,10 @@ window-gates:
 operand-arrival:
 	tb/operand_arrival.sh rtl $(BUILD)/operand_arrival
 
+# Enabled cycles, reads and writes of every SRAM in the workload run
+sram-activity:
+	scripts/sram_activity.sh $(BUILD)/sram_activity
+
 # The same check on the synthesized netlist, where an unknown select propagates
 four-state-netlist: synth
 	FLOW_HOME=$(FLOW_HOME) scripts/four_state.sh --netlist $(BUILD)/synth.v
@@ -240,6 +244,13 @@ bad-inputs: $(RESULTS)/4_1_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/scan_chains
 	$(EXPECT) -e '^[^ ]+: ERROR [0-9]+ ps: window entry [0-9]+: flag gate enable 1, expected 0 \(.* complete 1 hold 0\)$$' \
 	  -v ': (static|operand) gate|: row retires|: pass$$' -- tests/cases/window_gate_open.sh $(BUILD)/window_gate_open
 	tests/cases/operand_late_broadcast.sh $(BUILD)/operand_late_broadcast
+	rm -rf $(BUILD)/sram_activity_cases
+	mkdir -p $(BUILD)/sram_activity_cases
+	cp tests/cases/workload.*.hex $(BUILD)/sram_activity_cases/
+	rm $(BUILD)/sram_activity_cases/workload.cfg.hex
+	$(EXPECT) -e '^FAIL sram activity: buf0_bank0 counted no enabled cycle' \
+	  -e '^FAIL sram activity: the testbench did not pass' \
+	  -- scripts/sram_activity.sh --cases $(BUILD)/sram_activity_cases $(BUILD)/sram_activity_bad
 	$(EXPECT) -e '^FAIL supply connections: [1-9][0-9]* cell or SRAM supply pins off the VDD and VSS nets$$' \
 	  -e '^[0-9]+ passed, 1 failed$$' \
 	  -- env PLACED_DB=$(RESULTS)/5_1_grt.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb FLOW_CONFIG=flow/config.mk \

@@ -50,6 +50,26 @@ each of its operands, and fails on a conflict-free operand later than six cycles
 pipeline section; figures in ``runs/operand-arrival.rst``).
 It runs on the RTL only, and its Verilator build takes about three minutes, so it is not in ``make ci``.
 
+SRAM activity
+=============
+
+``make sram-activity`` (``scripts/sram_activity.sh``) builds the sign-off testbench unchanged in Verilator with
+``scripts/sram_activity.sv`` bound into ``tsu`` and runs the workload.
+For each SRAM it counts the enabled cycles and splits them into reads and writes.
+A read is used when at least one slot takes its word from the broadcast, and dropped when none does.
+A read is a repeat when the same word of the same SRAM is still between its SRAM edge and its broadcast.
+A write carries a vector-load word or a result.
+Enables under the hold, reads of the buffer being written and writes without data are counted as well, and with the
+dropped reads they make up the enabled cycles that no row needs.
+The clock edges at each SRAM's clock pin are counted too.
+
+The script fails when the testbench does not pass, when a read never reaches its broadcast or a broadcast has no
+read, or when an SRAM counts no enabled cycle, read, used read, write or clock edge.
+Its bad input is the workload without its configuration file (``make bad-inputs``).
+The kit's ``fakeram_256x64.v`` ORs each write into the old word, so the script uses the project's behavioural SRAM
+model (``tests/unit/fakeram_model.sv``), in which a write replaces the word.
+It counts the RTL only.
+
 Scan shift
 ==========
 
