@@ -110,6 +110,7 @@ signoff/tsu.toml`, then the own checks below and the hand-off views, and fails i
 | four-state reset | `make four-state`, `make four-state-netlist` | no control output unknown after reset (RTL and synthesized netlist, Icarus) | RTL copies without a reset line, `tests/cases/four_state_ready_hold.py` |
 | window-entry clock gates | `make window-gates` | each entry's gate enables follow the specification's rule in every bench run | `tests/cases/window_gate_open.sh` |
 | operand arrival | `make operand-arrival` | conflict-free operands reach their slot within six cycles of their beat, in every bench run | `tests/cases/operand_late_broadcast.sh` |
+| SRAM activity | `make sram-activity` | counts each SRAM's enabled cycles, reads, used and repeated reads and writes in the workload run; fails when the run fails or a counter never moves | the workload without its configuration file |
 | scan shift | `scripts/scan_shift.sh` | each of the nine chains shifts with its length and polarity | `tests/cases/scan_broken_links.tcl` |
 | clock skew | `make skew` | core_clk skew over flops and SRAMs within 80 ps at SS and FF, extracted | `tests/cases/skew_late_sram.tcl` |
 | SLVT share | `make slvt-share` | at most 35% SLVT cells | `tests/cases/slvt_swap.tcl` |
