@@ -263,6 +263,16 @@ The head row therefore always makes progress and the window cannot deadlock.
 Slots of one row that need the same word share a single read, which decode has merged.
 Each bank's read word is broadcast to all slots of all entries, and each slot that waits for that word takes its
 half, so one read can serve slots of more than one row.
+
+A word is not read again while it is on its way to the broadcast.
+When a bank reads a word, every entry that asks that bank for the same word has its request served, whichever entry
+the arbiter chose, and takes the word from the broadcast two cycles later.
+A row that enters the window counts a word as served when its bank reads it in that cycle or holds it in the issue
+stage of the bank read register, because the word then reaches the broadcast while the row is in the window.
+Only the request that a row presents to a bank (its lowest pending slot there) is compared, so a row with two words on
+one bank can still read the second one again.
+On the workload neighbouring rows share the words of x[i-1], x[i-16] and x[i-256] (rows 2k+1 and 2k+2 both need word
+k), and each SRAM then reads 1,440 words in place of 2,816 (``runs/sram-activity.rst``).
 Rows retire in order from the head, so results leave in row order whatever order the reads were served in.
 
 A full window only stops the front end from taking new rows.
