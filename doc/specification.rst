@@ -336,7 +336,8 @@ is taken and ends the hold.
 The vout port has a two-entry buffer, and the output-stall flag comes from its fill level.
 A vout_ready that falls in the cycle in which a new word arrives therefore loses nothing, and no word goes out twice.
 
-The SRAM's read data is not guaranteed to hold after a cycle without enable (fakeram's is undefined then).
+The SRAM's read data is not guaranteed to hold after a cycle without enable (fakeram's is undefined after an edge
+without enable, and the gated clock gives it no edge then).
 A word that returns in the cycle in which the hold rises is kept in a one-entry skid at the bank read register and used
 when the hold falls.
 Nothing in the pipeline relies on the SRAM output keeping its value.
@@ -642,6 +643,10 @@ The pins are free again in capture, where ``scan_mode`` hands them to the logic 
 Each register group is behind an integrated clock gate (``tsu_clock_gate``, an ``ICGx1_ASAP7_75t_L`` whose SE is
 ``scan_en``).
 The gate's enable includes the domain's reset, so that a synchronous reset reaches gated flops.
+Each SRAM has a gate of its own in ``tsu_sram_array`` (``buf<p>_bank<b>_gate``), enabled by that SRAM's chip enable.
+The SRAM's Liberty view charges its clock pin 1.345 pJ for every edge whatever ``ce_in`` does, so an SRAM is clocked
+only in the cycles in which it reads or writes.
+In shift the gate passes the clock, as every other gate does.
 SRAMs, clock gates and synchronizers sit behind wrappers.
 
 
@@ -995,6 +1000,7 @@ Clock plan
 
 ``core_clk`` enters at the south centre.
 One tree reaches the flops, the clock gates and the eight SRAM clock pins, balanced together.
+Each SRAM clock pin is the only sink of its own clock gate.
 The SRAM clock pins are at the top of the macros near the north edge, which makes them the farthest sinks.
 Skew is held within 80 ps over all ``core_clk`` sinks, SRAMs included, and a project script measures it.
 The tree builder alone left 176 ps of skew at SS on the routed block of run 3, so a balance step follows it in the

@@ -95,9 +95,44 @@ The clock pins then draw 21.5 mW times the enabled fraction.
      - 0.1928
      - 4.15 mW
 
+SRAM clock gates
+================
+
+Each SRAM's clock now passes its own ``tsu_clock_gate`` in ``tsu_sram_array``, enabled by that SRAM's chip enable,
+with ``scan_en`` on SE so that the gate passes the clock in shift.
+``ce_in`` still gets the chip enable.
+The SRAM model that the testbench runs acts only on a rising clock edge.
+With ``ce_in`` high it reads or writes, and with ``ce_in`` low it leaves the array alone and makes ``rd_out``
+unknown.
+Behind the gate the low-enable edges do not reach it, so the array holds the same words at every edge, and only
+``rd_out`` differs (it keeps its last word).
+The bank read register takes ``rd_out`` only in the cycle after an enabled edge (or into its skid when the hold rises
+in that cycle), so no register sees the difference.
+The count then gives each SRAM 1,952 clock edges, equal to its enabled cycles, with the bench figures unchanged.
+
+Timing
+======
+
+The gate's enable is the ``ce_in`` net, and the logic in front of it is unchanged.
+For the buffer being read, ``chip_enable`` is the OR over the four window entries and eight slots of
+``pending_q & bank_q`` for that bank (32 terms), ANDed with the hold (``hold_flags.copy[0]``, ``starved_q`` or
+``stall_q``) and selected by ``write_buffer_q``.
+For the buffer being written it is ``write_valid_q & write_bank_q`` from the store's write register.
+The enable now also ends at the gate's ENA pin, which the clock reaches earlier than the SRAM's clock pin by the
+gate's own delay and the SRAM's clock buffer.
+ENA needs 41 to 60 ps of setup at SS for slews up to 80 ps, against the 50 ps that the SRAM's typical view asks of
+``ce_in``.
+
+The repeated-read fix adds two kinds of path, both ending at the entries' ``pending_q`` flops and none at an SRAM pin.
+The entries' grants now compare each entry's request address with the bank's ``read_address``, so the arbiter's
+output passes an 8-bit comparator before it reaches ``pending_q``.
+An entering row's leaders are compared with ``read_address`` and with the bank read register's ``issued_address_q``
+after the front decode's merge, priority pick and address select.
+
 Not run
 =======
 
 The counts are the RTL's.
-No gate-level run or sign-off power analysis was made with either change, so the figures above are estimates from
-the Liberty view and the counted cycles.
+No synthesis, gate-level run, timing or sign-off power analysis was made with either change, so the power figures
+above are estimates from the Liberty view and the counted cycles.
+The flow's clock scripts were not changed for the new gates.
