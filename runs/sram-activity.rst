@@ -2,19 +2,21 @@
 SRAM activity on the workload
 =============================
 
-The eight SRAMs are the largest share of the block's power on the workload, and a gate-level run of the workload
-gave every ``ce_in`` a duty of 0.3287.
-``make sram-activity`` (``scripts/sram_activity.sh``, Verilator 5.046) splits those enabled cycles on the RTL, in the
+In run 10's sign-off power analysis of the workload, every SRAM's ``ce_in`` had an activity of 0.3287, and every SRAM
+drew 2.83 mW, of which 2.69 mW was internal power.
+That is the clock pin's term alone (1.345 pJ x 2 edges x 1 GHz).
+``make sram-activity`` (``scripts/sram_activity.sh``, Verilator 5.046) splits the enabled cycles on the RTL, in the
 sign-off testbench's workload run (2,048 rows, four sweeps, 10,124 ``core_clk`` edges from power-on to the end of the
 run).
-The fractions below are over all 10,124 edges, as the gate-level duty is.
+The fractions below are over all 10,124 edges.
 
 Repeated reads
 ==============
 
-On the RTL of 6464f2e every SRAM was enabled in 3,328 cycles (0.3287), the gate-level figure exactly.
+On the RTL of 6464f2e every SRAM was enabled in 3,328 cycles (0.3287, as in the sign-off analysis).
 Of its 2,816 reads, 1,376 reached no slot.
-Each of them was a repeat of a word that the same SRAM had read one cycle earlier for the row ahead.
+Each of them repeated a word that the same SRAM had read for an older row and that was still on its way to the
+broadcast.
 Rows 2k+1 and 2k+2 both need word k (x[2k] and x[2k+1]), and the same pairing holds for x[i-16] and x[i-256].
 The row behind entered the window while the older row's word was still in the issue stage, kept its own request up,
 took the older row's broadcast and then dropped the word of its own read.
@@ -127,12 +129,56 @@ The repeated-read fix adds two kinds of path, both ending at the entries' ``pend
 The entries' grants now compare each entry's request address with the bank's ``read_address``, so the arbiter's
 output passes an 8-bit comparator before it reaches ``pending_q``.
 An entering row's leaders are compared with ``read_address`` and with the bank read register's ``issued_address_q``
-after the front decode's merge, priority pick and address select.
+after the front decode's range check, merge, priority pick and address select.
+
+``make synth`` was run on 6464f2e and on 80005f5, and OpenSTA read each synthesized database at SS with ideal clocks
+and no wires.
+The slacks are therefore only a comparison of logic depth.
+Untouched floating-point paths also moved by tens of ps between the two syntheses, so only large differences count.
+
+.. list-table:: Synthesized netlist, ideal clocks, SS
+   :header-rows: 1
+
+   * - figure
+     - 6464f2e
+     - 80005f5
+   * - cells
+     - 57,406
+     - 58,649
+   * - cell area (um2)
+     - 13,321
+     - 13,452
+   * - worst slack to ``pending_q``, from the entries
+     - 322.3 ps
+     - 209.2 ps
+   * - worst slack to ``pending_q``, from the front register
+     - 361.1 ps
+     - 208.5 ps
+   * - worst slack to ``pending_q``, from any flop
+     - 322.3 ps
+     - 205.9 ps (from ``sequencer.rows_m1_q`` through the range check)
+   * - worst slack to ``ce_in``
+     - 431.3 ps
+     - 466.2 ps
+   * - worst slack to a gate's ENA
+     - none
+     - 463.6 ps (52.6 ps setup)
+   * - worst slack in the block
+     - 269.8 ps
+     - 192.8 ps
+
+On 80005f5 the worst ``pending_q`` endpoint is the ninth worst endpoint of the block.
+The gated enable's worst path starts at ``sequencer.write_buffer_q``, whose output is heavily loaded.
+
+The flow's clock scripts do not know the new gates yet.
+``flow/cts_pre.tcl`` moves every clock gate to the centroid of its sinks, which for an SRAM gate is the middle of the
+macro, and the legalizer must then find it a site outside.
+``flow/clock_balance.tcl`` gives each SRAM clock pin its own buffer and takes that buffer as the SRAM's branch root,
+but its search up a chain stops at a clock gate's output, so a late SRAM can no longer be moved up the tree.
 
 Not run
 =======
 
 The counts are the RTL's.
-No synthesis, gate-level run, timing or sign-off power analysis was made with either change, so the power figures
-above are estimates from the Liberty view and the counted cycles.
-The flow's clock scripts were not changed for the new gates.
+Neither change went through placement, the clock tree, routing, a gate-level run or sign-off power analysis, so the
+power figures above are estimates from the Liberty view and the counted cycles, and the slacks are synthesis-only.
