@@ -263,16 +263,6 @@ The head row therefore always makes progress and the window cannot deadlock.
 Slots of one row that need the same word share a single read, which decode has merged.
 Each bank's read word is broadcast to all slots of all entries, and each slot that waits for that word takes its
 half, so one read can serve slots of more than one row.
-
-A word is not read again while it is on its way to the broadcast.
-When a bank reads a word, every entry that asks that bank for the same word has its request served, whichever entry
-the arbiter chose, and takes the word from the broadcast two cycles later.
-A row that enters the window counts a word as served when its bank reads it in that cycle or holds it in the issue
-stage of the bank read register, because the word then reaches the broadcast while the row is in the window.
-Only the request that a row presents to a bank (its lowest pending slot there) is compared, so a row with two words on
-one bank can still read the second one again.
-On the workload neighbouring rows share the words of x[i-1], x[i-16] and x[i-256] (rows 2k+1 and 2k+2 both need word
-k), and each SRAM then reads 1,440 words in place of 2,816 (``runs/sram-activity.rst``).
 Rows retire in order from the head, so results leave in row order whatever order the reads were served in.
 
 A full window only stops the front end from taking new rows.
@@ -336,8 +326,7 @@ is taken and ends the hold.
 The vout port has a two-entry buffer, and the output-stall flag comes from its fill level.
 A vout_ready that falls in the cycle in which a new word arrives therefore loses nothing, and no word goes out twice.
 
-The SRAM's read data is not guaranteed to hold after a cycle without enable (fakeram's is undefined after an edge
-without enable, and the gated clock gives it no edge then).
+The SRAM's read data is not guaranteed to hold after a cycle without enable (fakeram's is undefined then).
 A word that returns in the cycle in which the hold rises is kept in a one-entry skid at the bank read register and used
 when the hold falls.
 Nothing in the pipeline relies on the SRAM output keeping its value.
@@ -643,10 +632,6 @@ The pins are free again in capture, where ``scan_mode`` hands them to the logic 
 Each register group is behind an integrated clock gate (``tsu_clock_gate``, an ``ICGx1_ASAP7_75t_L`` whose SE is
 ``scan_en``).
 The gate's enable includes the domain's reset, so that a synchronous reset reaches gated flops.
-Each SRAM has a gate of its own in ``tsu_sram_array`` (``buf<p>_bank<b>_gate``), enabled by that SRAM's chip enable.
-The SRAM's Liberty view charges its clock pin 1.345 pJ for every edge whatever ``ce_in`` does, so an SRAM is clocked
-only in the cycles in which it reads or writes.
-In shift the gate passes the clock, as every other gate does.
 SRAMs, clock gates and synchronizers sit behind wrappers.
 
 
@@ -1000,7 +985,6 @@ Clock plan
 
 ``core_clk`` enters at the south centre.
 One tree reaches the flops, the clock gates and the eight SRAM clock pins, balanced together.
-Each SRAM clock pin is the only sink of its own clock gate.
 The SRAM clock pins are at the top of the macros near the north edge, which makes them the farthest sinks.
 Skew is held within 80 ps over all ``core_clk`` sinks, SRAMs included, and a project script measures it.
 The tree builder alone left 176 ps of skew at SS on the routed block of run 3, so a balance step follows it in the

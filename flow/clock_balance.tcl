@@ -71,7 +71,7 @@ set balance_srams [dict create]
 foreach inst [$balance_block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
     set buffer [balance_insert [$inst getName]/clk BUFx12_ASAP7_75t_L]
-    dict set balance_srams [$inst getName]/clk [balance_dedicated_gate [$buffer findITerm A]]
+    dict set balance_srams [$inst getName]/clk [$buffer findITerm A]
   }
 }
 estimate_parasitics -placement

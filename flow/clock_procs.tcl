@@ -119,20 +119,3 @@ proc balance_clock_port {net} {
   }
   return ""
 }
-
-# A clock gate that drives one load alone (each SRAM has its own) is part of
-# that load's branch, so the branch's root is the gate's clock pin, where a
-# move up the tree or a delay buffer can reach it.
-proc balance_dedicated_gate {iterm} {
-  set inst [balance_driver [$iterm getNet]]
-  if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
-    return $iterm
-  }
-  set loads 0
-  foreach load [[$iterm getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      incr loads
-    }
-  }
-  return [expr {$loads == 1 ? [$inst findITerm CLK] : $iterm}]
-}

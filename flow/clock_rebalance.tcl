@@ -65,7 +65,7 @@ proc rebalance_groups {} {
     if {[string match ICG* [[$driver getMaster] getName]]} {
       set root [$driver findITerm CLK]
     } else {
-      set root [balance_dedicated_gate [balance_input $driver]]
+      set root [balance_input $driver]
     }
     if {$root eq "NULL" || [balance_clock_port [$root getNet]] ne "core_clk"} continue
     set arrival [balance_arrival [balance_pin_name $clock]]

@@ -7,8 +7,7 @@ set_wire_rc -clock -layer M5
 # Global placement leaves a clock gate near its enable logic, and the tree
 # builder then reaches the gate's flops over a long branch that it balances
 # only coarsely against the ungated ones. Each gate moves to the centroid of
-# the clock pins it drives, and legalization finds it a site there. An SRAM's
-# gate goes to the SRAM's clock pin, not to the middle of the macro.
+# the clock pins it drives, and legalization finds it a site there.
 set block [ord::get_db_block]
 set moved_gates 0
 foreach inst [$block getInsts] {
@@ -20,7 +19,7 @@ foreach inst [$block getInsts] {
   set sinks 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
+    set box [[$iterm getInst] getBBox]
     incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
     incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
     incr sinks

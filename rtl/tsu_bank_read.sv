@@ -15,9 +15,6 @@ module tsu_bank_read (
   input  logic [7:0]  issue_address,
   input  logic [63:0] sram_data,
 
-  output logic        issued,
-  output logic [7:0]  issued_address,
-
   output logic        bank_valid,
   output logic [7:0]  bank_address,
   output logic [63:0] bank_data
@@ -97,8 +94,6 @@ module tsu_bank_read (
     bank_data_q <= skid_valid_q ? skid_q : sram_data;
   end
 
-  assign issued = issued_q;
-  assign issued_address = issued_address_q;
   assign bank_valid = bank_valid_q;
   assign bank_address = bank_address_q;
   assign bank_data = bank_data_q;

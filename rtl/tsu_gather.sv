@@ -4,10 +4,7 @@
 // progress and the window cannot deadlock. A row may enter at the edge at
 // which the head row retires, because the window-free condition counts the
 // head's registered complete flag, and four entries then sustain one row per
-// cycle when the reads of a row hit distinct banks. A read serves every row
-// that asks for its word, and so does a word already in the issue stage when
-// a row enters, so a word is never read again while it is on its way to the
-// broadcast.
+// cycle when the reads of a row hit distinct banks.
 
 module tsu_gather #(
   parameter int ROWS_IN_FLIGHT = 4
@@ -56,7 +53,6 @@ module tsu_gather #(
   logic [R-1:0]        entry_complete;
   logic [4*R-1:0]      entry_request;
   logic [32*R-1:0]     entry_request_address;
-  logic [4*R-1:0]      entry_winner;
   logic [4*R-1:0]      entry_grant;
   logic [8*R-1:0]      entry_slot_valid;
   logic [128*R-1:0]    entry_value;
@@ -65,13 +61,6 @@ module tsu_gather #(
   logic [32*R-1:0]     entry_rdiag;
   logic [R-1:0]        entry_last;
 
-  logic [3:0]          issued;
-  logic [31:0]         issued_address;
-  logic [31:0]         new_wanted;
-  logic [31:0]         new_first;
-  logic [31:0]         new_request_address;
-  logic [3:0]          new_in_flight;
-  logic [7:0]          new_served;
   logic [3:0]          bank_valid;
   logic [31:0]         bank_address;
   logic [255:0]        bank_data;
@@ -152,7 +141,6 @@ module tsu_gather #(
       .new_valid       (new_valid),
       .new_fetch       (new_fetch),
       .new_leader      (new_leader),
-      .new_served      (new_served),
       .new_half        (new_half),
       .new_bank        (new_bank),
       .new_address     (new_address),
@@ -188,59 +176,9 @@ module tsu_gather #(
         for (int j = 0; j < R; j++) begin
           blocked = blocked | (entry_request[4*j + bank] & older_q[R*e + j]);
         end
-        entry_winner[4*e + bank] = entry_request[4*e + bank] & !blocked;
+        entry_grant[4*e + bank] = entry_request[4*e + bank] & !blocked;
         read_valid[bank] = read_valid[bank] | entry_request[4*e + bank];
-        read_address[8*bank +: 8] = read_address[8*bank +: 8] | (entry_request_address[32*e + 8*bank +: 8] & {8{entry_winner[4*e + bank]}});
-      end
-    end
-  end
-
-  // Every entry that asks a bank for the word being read is served by that read,
-  // so a younger row never reads again a word that an older row has just read.
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int e = 0; e < R; e++) begin
-        entry_grant[4*e + bank] = entry_winner[4*e + bank] | (entry_request[4*e + bank] & (entry_request_address[32*e + 8*bank +: 8] == read_address[8*bank +: 8]));
-      end
-    end
-  end
-
-  // Words of the entering row already on their way to the broadcast
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      logic seen;
-      seen = 1'b0;
-      for (int k = 0; k < 8; k++) begin
-        new_wanted[8*bank + k] = new_leader[k] & new_bank[4*k + bank];
-        new_first[8*bank + k] = new_wanted[8*bank + k] & !seen;
-        seen = seen | new_wanted[8*bank + k];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      new_request_address[8*bank +: 8] = '0;
-      for (int k = 0; k < 8; k++) begin
-        new_request_address[8*bank +: 8] = new_request_address[8*bank +: 8] | (new_address[8*k +: 8] & {8{new_first[8*bank + k]}});
-      end
-    end
-  end
-
-  // A word read in this cycle, or sitting in the issue stage, is broadcast while
-  // the new row is in the window, so the row takes it from there.
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      new_in_flight[bank] = (read_valid[bank] & (read_address[8*bank +: 8] == new_request_address[8*bank +: 8]))
-                          | (issued[bank] & (issued_address[8*bank +: 8] == new_request_address[8*bank +: 8]));
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      new_served[k] = 1'b0;
-      for (int bank = 0; bank < 4; bank++) begin
-        new_served[k] = new_served[k] | (new_first[8*bank + k] & new_in_flight[bank]);
+        read_address[8*bank +: 8] = read_address[8*bank +: 8] | (entry_request_address[32*e + 8*bank +: 8] & {8{entry_grant[4*e + bank]}});
       end
     end
   end
@@ -248,18 +186,16 @@ module tsu_gather #(
   // Bank read registers
   for (genvar bank = 0; bank < 4; bank++) begin : bank_read
     tsu_bank_read register (
-      .clk            (clk),
-      .rst            (rst),
-      .scan_en        (scan_en),
-      .hold           (hold),
-      .issue          (read_valid[bank]),
-      .issue_address  (read_address[8*bank +: 8]),
-      .sram_data      (read_data[64*bank +: 64]),
-      .issued         (issued[bank]),
-      .issued_address (issued_address[8*bank +: 8]),
-      .bank_valid     (bank_valid[bank]),
-      .bank_address   (bank_address[8*bank +: 8]),
-      .bank_data      (bank_data[64*bank +: 64])
+      .clk           (clk),
+      .rst           (rst),
+      .scan_en       (scan_en),
+      .hold          (hold),
+      .issue         (read_valid[bank]),
+      .issue_address (read_address[8*bank +: 8]),
+      .sram_data     (read_data[64*bank +: 64]),
+      .bank_valid    (bank_valid[bank]),
+      .bank_address  (bank_address[8*bank +: 8]),
+      .bank_data     (bank_data[64*bank +: 64])
     );
   end
 

@@ -130,7 +130,6 @@ module tsu_store (
 
   tsu_sram_array sram (
     .clk          (clk),
-    .scan_en      (scan_en),
     .chip_enable  (chip_enable),
     .write_enable (write_enable),
     .address      (address),

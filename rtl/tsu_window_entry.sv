@@ -1,8 +1,8 @@
-// One row of the gather window, held until every operand it needs has arrived.
-// A slot that leads a read asks its bank for the word until the bank reads
-// that word, for this row or another. Every slot still missing its operand
-// watches its bank's read register and takes its half when the address
-// matches, whichever row caused the read.
+// One row of the gather window, held until every operand it needs has
+// arrived. A slot that leads a read asks its bank for the word until an
+// arbiter grants it. Every slot still missing its operand watches its bank's
+// read register and takes its half when the address matches, whichever row
+// caused the read.
 
 module tsu_window_entry (
   input  logic         clk,
@@ -17,7 +17,6 @@ module tsu_window_entry (
   input  logic [7:0]   new_valid,
   input  logic [7:0]   new_fetch,
   input  logic [7:0]   new_leader,
-  input  logic [7:0]   new_served,
   input  logic [7:0]   new_half,
   input  logic [31:0]  new_bank,
   input  logic [63:0]  new_address,
@@ -179,7 +178,7 @@ module tsu_window_entry (
     end else if (allocate) begin
       valid_q <= 1'b1;
       complete_q <= !(|new_fetch);
-      pending_q <= new_leader & ~new_served;
+      pending_q <= new_leader;
       present_q <= ~new_fetch;
     end else if (retire) begin
       valid_q <= 1'b0;

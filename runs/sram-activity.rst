@@ -182,3 +182,23 @@ Not run
 The counts are the RTL's.
 Neither change went through placement, the clock tree, routing, a gate-level run or sign-off power analysis, so the
 power figures above are estimates from the Liberty view and the counted cycles, and the slacks are synthesis-only.
+
+Global route of both changes, and why they are held out
+========================================================
+
+Commit f9c88bf taught the clock scripts the new gates: an SRAM's gate is placed at the SRAM's clock pin, and both
+balances take a gate that drives one load alone as that load's branch root.
+Trial 13s then built 07deeef with f9c88bf from synthesis to the end of the global-route stage, on 4 threads.
+The tree step made 631 leaves, the first balance inserted 107 delay buffers of 48.2 ps and the second 100 of
+25.7 ps, and global route ended with setup +33.8 ps at SS, hold +6.5 ps at FF and 2,962 hold cells (229.8 um2)
+in a design area of 15,069 um2.
+The worst setup path at global route ran from ``gather.entry[1].row.slot_value[9]`` to ``gather.retire_value[9]``,
+outside the new logic.
+
+Setup at global route fell 6.5 ps below the repair's 40 ps aim, where the same flow on release 1.2's RTL ended at
++40.3 ps (trial 13g), and no routed or extracted figure exists yet for the changed RTL.
+The main line therefore keeps release 1.2's RTL and clock scripts, and the two RTL changes and f9c88bf stay in its
+history until a routed trial of them is signed off.
+The count harness and this record stay in.
+Trial 13s was not routed, and its clock-network and SRAM power were not measured: ``scripts/clock_power.tcl``
+takes each clock gate's toggle rate from a sign-off run, and none exists for the SRAM gates.
