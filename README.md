@@ -18,6 +18,25 @@ of commit 6ffdd7e with an empty build folder. It ended `SIGNOFF PASS tsu: 28 pas
 and `signoff run signoff/tsu.toml --release` on the same build ended `SIGNOFF PASS tsu: 29 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults` (`runs/010-release.rst`).
 
+**Release 1.3 (power and area) is not released yet.** The main line carries a new clock-tree leaf plan, scan
+chains ordered by clock leaf, HB delay cells for hold repair with a sizing step after it, and a slew step in the
+routed-database ECO (`runs/011-trials.rst`). Trials on release 1.2's placement met every 1.3 target below, at global
+route or in the one trial that was routed and signed off (13d, without the hold-cell sizing). That sign-off
+failed only `electrical`, on 9 pins up to 323.3 ps of slew, and `record`, on the figures that moved. No release run of 1.3 has
+been made, so 1.2 is the signed-off release.
+
+| 1.3 target | 1.2 (run 10) | aim | measured | run |
+|---|---|---|---|---|
+| clock network power, sign-off `clock_power_mw` | 10.58 mW | at most 7.5 mW | 6.55 mW | trial 13d, routed, sign-off |
+| hold-fix cells at global route | 6,351 cells, 463 um2 | at most 3,200 cells and 235 um2 | 2,891 cells, 220.3 um2 | trial 13g, global route |
+| total power on the workload, sign-off `power_mw` | 68.19 mW | at most 65.5 mW | 63.27 mW | trial 13d, routed, sign-off |
+| standard-cell area, sign-off `cell_area_um2` | 9,717.1 um2 | at most 9,450 um2 | 9,268.4 um2 (13d, before hold-cell sizing) | trial 13d, routed, sign-off |
+| setup at SS, hold at FF | +21.1 ps, +4.1 ps | at least 0 | +10.4 ps, +2.8 ps | trial 13d, routed, sign-off |
+| skew, clock slew, port-register spread | 52.8 ps, 45.1 ps, 24.3 ps | 80 ps, 60 ps, 50 ps | 51.7 ps, 45.4 ps, 27.3 ps | trial 13d, routed, sign-off |
+
+Trial 13d's sign-off figures are from a trial build, not from a clean clone, and its hold cells were not yet sized
+by `flow/hold_trim.tcl`; trial 13g, the flow as committed, was judged at global route only.
+
 ## Targets and measured results
 
 Run 10 (`runs/010-release.rst`) was built by `make signoff` from a clean clone of commit 6ffdd7e with an empty
@@ -71,7 +90,13 @@ passing on the RTL and both netlists, so there is no `tb/pending`), coverage, mu
 `shift`, the flow to GDS with a routed-database ECO stage, the hand-off views with min libraries, every sign-off
 group and every own check. `signoff/pending` is gone, since nothing is open.
 
-Known weaknesses, without a check of their own: the hold repair at global route leaves two input-port endpoints at 8.7
+Open for release 1.3: the release run itself (`make signoff` from a clean clone, then `signoff run --release`);
+the routed effect of the smaller HB hold cells, which no trial has routed yet; trial 13d's routed setup of +10.4 ps,
+half of 1.2's margin, whose paths are not yet read; and the repeated-read fix with the SRAM clock gates
+(`runs/sram-activity.rst`), which would take the SRAMs' clock-pin power from about 21.5 to 4.2 mW (estimate) but
+ended global route 6.5 ps under the setup repair's aim (trial 13s) and are held out of the main line.
+
+Known weaknesses of 1.2, without a check of their own: the hold repair at global route leaves two input-port endpoints at 8.7
 and 9.8 ps against its 14 ps aim, because it times the nets it has just changed on heavier parasitics than their later
 global routes (traced in `runs/010-release.rst`; no repair follows the last global route); the second balance moves
 SRAM leaves on an estimate that reads their clock nets later than extraction does; two run 7a scan links lost more
