@@ -280,6 +280,9 @@ The ECO's extraction read setup +10.4 ps and hold +2.8 ps with no miss, so it ch
 The ``record`` items fail because the recorded figures are release 1.2's, and a release run records new ones.
 The slew pins are the 32 loads of one placement buffer (``place9978``, BUFx5) and of one other net, not hold cells,
 so the routed-database ECO now swaps such a driver to its next faster threshold voltage.
+On 13d's routed database it swapped two drivers (``place9978`` 323.3 to 318.5 ps, ``place10120`` 317.0 to
+302.3 ps, both BUFx5 from L to SL), and ``signoff run signoff/tsu.toml --only electrical,slack`` on the patched
+final database passed both groups (13 of 13 and 39 of 39 items), setup and hold unchanged at +10.4 and +2.8 ps.
 
 .. list-table:: Sign-off figures
    :header-rows: 1
@@ -308,6 +311,9 @@ so the routed-database ECO now swaps such a driver to its next faster threshold 
    * - clock skew, port-register spread, clock slew (ps)
      - 52.8, 24.3, 45.1
      - 51.7, 27.3, 45.4
+   * - mean core_clk arrival at SS and FF (ps)
+     - 389.1, 231.4
+     - 389.9, 230.6
    * - static IR drop
      - 0.72%
      - 0.72%
@@ -327,8 +333,8 @@ What did not run
 - No release run of 1.3: no ``make signoff`` from a clean clone and no ``signoff run --release``.
 - Trial 13g, the flow as committed at 8297c7a, was not routed, so the smaller HB cells (HB1xp67 to HB3xp67) have
   not been through detailed routing or sign-off; trial 13d routed HB4xp67 alone.
-- The slew step of the routed-database ECO ran once, on trial 13d's routed database (two swaps, 323.3 to 318.5 ps
-  and 317.0 to 302.3 ps); sign-off's ``electrical`` check was not run again on the patched block before this record.
+- The slew step of the routed-database ECO ran once, on trial 13d's routed database; after it only the
+  ``electrical`` and ``slack`` groups of sign-off were run again, not the whole sign-off.
 - The hold-cell sizing step's slew guard bound no cell on 13d's global-route database offline, and has not run in a
   flow stage.
 - Trials 13e and 13f were judged at global route only; 13f (the committed flow without the sizing step) was stopped

@@ -3,7 +3,6 @@
 # Usage: scripts/sram_activity.sh [--cases FOLDER] [--test NAME] [BUILD_FOLDER]
 set -u
 cd "$(dirname "$0")/.." || exit 2
-root=$(pwd)
 
 fail() {
   echo "FAIL sram activity: $1"
@@ -40,6 +39,7 @@ done
 # Build. The kit's own fakeram_256x64.v ORs every write into the old word, which a memory
 # that starts unknown turns into wrong results, so the project's behavioural model is used.
 mkdir -p $build || fail "cannot make $build"
+build=$(cd "$build" && pwd)
 verilator --binary --timing --timescale 1ns/1ps -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -DFUNCTIONAL \
   --x-initial unique --x-assign unique --top-module tsu_tb --Mdir $build/obj \
@@ -51,8 +51,8 @@ run=$build/run
 rm -rf $run
 mkdir -p $run/tests || fail "cannot make $run"
 ln -s "$cases" $run/tests/cases
-log=$root/$build/$test.log
-(cd $run && timeout 300 $root/$build/obj/Vtsu_tb +verilator+seed+1 +test=$test +period_ns=1) > $log 2>&1
+log=$build/$test.log
+(cd $run && timeout 300 $build/obj/Vtsu_tb +verilator+seed+1 +test=$test +period_ns=1) > $log 2>&1
 code=$?
 grep -E "^(SRAM ACTIVITY|FIGURE|FAIL|ERROR|BENCH)" $log
 

@@ -22,7 +22,8 @@ frozen, antenna, rebuilt, levels, faults` (`runs/010-release.rst`).
 chains ordered by clock leaf, HB delay cells for hold repair with a sizing step after it, and a slew step in the
 routed-database ECO (`runs/011-trials.rst`). Trials on release 1.2's placement met every 1.3 target below, at global
 route or in the one trial that was routed and signed off (13d, without the hold-cell sizing). That sign-off
-failed only `electrical`, on 9 pins up to 323.3 ps of slew, and `record`, on the figures that moved. No release run of 1.3 has
+failed only `electrical`, on 9 pins up to 323.3 ps of slew, and `record`, on the figures that moved. The ECO's
+new slew step then swapped the two drivers, and `electrical` and `slack` passed on the patched block. No release run of 1.3 has
 been made, so 1.2 is the signed-off release.
 
 | 1.3 target | 1.2 (run 10) | aim | measured | run |
