@@ -13,7 +13,7 @@ that changed a rule of the specification or the structure of the clock tree.
 Rows 20 to 23 come from run 6b's sign-off and the trials of run 7 (``runs/007-second-round.rst``), and review the
 changes to the flow's structure that followed.
 Rows 24 to 28 come from run 8's sign-off and the trials of run 9 (``runs/009-third-round.rst``).
-Rows 29 to 33 come from the power and area of release 1.2 and the trials of run 11 (``runs/011-trials.rst``).
+Rows 29 to 34 come from the power and area of release 1.2 and the trials of run 11 (``runs/011-trials.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +303,20 @@ Rows 29 to 33 come from the power and area of release 1.2 and the trials of run 
      - Matched correctly, the lead left the input-port hold cells at 914 and raised the skew by 6 ps, so the rule
        now names the pass-through alone, whose gate also moves up the tree when all its leaves lead.
      - Trials 13c (no lead: 1,125 pass-through buffers against 865) and 13e.
+   * - 33
+     - On the workload each SRAM was enabled on 3,328 of 10,124 cycles, and 1,376 of its 2,816 reads repeated a
+       word that the row ahead had just read and reached no slot. The SRAM view charges its clock pin on every edge
+       whatever ``ce_in`` does, so the eight clock pins drew 21.5 mW of the block's 68.19 mW.
+     - medium
+     - A row is served by a read of its word by any entry, and each SRAM clock gets its own clock gate on its
+       chip enable (about 4.2 mW, estimate). Both are held out of the main line, because their trial ended global
+       route 6.5 ps under the setup repair's aim and has not been routed.
+     - ``make sram-activity`` (``runs/sram-activity.rst``); ``make bench`` and ``make function`` on the changed
+       RTL; trial 13s at global route (``runs/011-trials.rst``).
+   * - 34
+     - Global route read the 32-load net of a placement buffer under the slew limit, and extraction read 323.3 ps
+       against 320 at SS on trial 13d's routed block.
+     - low
+     - The routed-database ECO swaps the driver of any net whose loads see more than 95% of the limit to its next
+       faster threshold voltage, where hold allows.
+     - Trial 13d: two swaps, sign-off's ``electrical`` group passed on the patched block.
