@@ -318,7 +318,12 @@ final database passed both groups (13 of 13 and 39 of 39 items), setup and hold 
      - 0.72%
      - 0.72%
 
-Setup lost 10.7 ps against run 10, and its paths have not been read yet.
+Setup lost 10.7 ps against run 10.
+The worst path is the same in both, ``gather.head_q[2]`` to ``gather.retire_value[51]`` through six placement
+buffers and two gates.
+On it the clock gave 10.8 ps more in 13d (launch 434.0 against 439.4 ps, capture 1,362.6 against 1,357.0 ps), and
+the data path took 23.5 ps longer (870.1 against 846.5 ps) through the same cells, so the loss is in that net's
+routed wires; it has not been traced further.
 
 SRAM activity
 =============
