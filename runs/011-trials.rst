@@ -336,8 +336,10 @@ What did not run
 ================
 
 - No release run of 1.3: no ``make signoff`` from a clean clone and no ``signoff run --release``.
-- Trial 13g, the flow as committed at 8297c7a, was not routed, so the smaller HB cells (HB1xp67 to HB3xp67) have
-  not been through detailed routing or sign-off; trial 13d routed HB4xp67 alone.
+- Trial 13g, the flow as committed at 8297c7a, was not routed to the end, so the smaller HB cells (HB1xp67 to
+  HB3xp67) have not been through a finished detailed route or sign-off; trial 13d routed HB4xp67 alone. A route of
+  13g at 10 threads was started late and had 23,559 markers after its first pass and 7,627 at 80% of its second
+  when this record was written.
 - The slew step of the routed-database ECO ran once, on trial 13d's routed database; after it only the
   ``electrical`` and ``slack`` groups of sign-off were run again, not the whole sign-off.
 - The hold-cell sizing step's slew guard bound no cell on 13d's global-route database offline, and has not run in a
