@@ -28,12 +28,12 @@ been made, so 1.2 is the signed-off release.
 
 | 1.3 target | 1.2 (run 10) | aim | measured | run |
 |---|---|---|---|---|
-| clock network power, sign-off `clock_power_mw` | 10.58 mW | at most 7.5 mW | 6.55 mW | trial 13d, routed, sign-off |
-| hold-fix cells at global route | 6,351 cells, 463 um2 | at most 3,200 cells and 235 um2 | 2,891 cells, 220.3 um2 | trial 13g, global route |
-| total power on the workload, sign-off `power_mw` | 68.19 mW | at most 65.5 mW | 63.27 mW | trial 13d, routed, sign-off |
-| standard-cell area, sign-off `cell_area_um2` | 9,717.1 um2 | at most 9,450 um2 | 9,268.4 um2 (13d, before hold-cell sizing) | trial 13d, routed, sign-off |
-| setup at SS, hold at FF | +21.1 ps, +4.1 ps | at least 0 | +10.4 ps, +2.8 ps | trial 13d, routed, sign-off |
-| skew, clock slew, port-register spread | 52.8 ps, 45.1 ps, 24.3 ps | 80 ps, 60 ps, 50 ps | 51.7 ps, 45.4 ps, 27.3 ps | trial 13d, routed, sign-off |
+| clock network power, sign-off `clock_power_mw` | 10.58 mW | at most 7.5 mW | 6.55 mW | trial 13d (flow of 8bad3e9 with 1.2's lead rule), routed, sign-off |
+| hold-fix cells at global route | 6,351 cells, 463 um2 | at most 3,200 cells and 235 um2 | 2,891 cells, 220.3 um2 | trial 13g (flow of 8297c7a), global route |
+| total power on the workload, sign-off `power_mw` | 68.19 mW | at most 65.5 mW | 63.27 mW | trial 13d, as above |
+| standard-cell area, sign-off `cell_area_um2` | 9,717.1 um2 | at most 9,450 um2 | 9,268.4 um2 (13d, before hold-cell sizing) | trial 13d, as above |
+| setup at SS, hold at FF | +21.1 ps, +4.1 ps | at least 0 | +10.4 ps, +2.8 ps | trial 13d, as above |
+| skew, clock slew, port-register spread | 52.8 ps, 45.1 ps, 24.3 ps | 80 ps, 60 ps, 50 ps | 51.7 ps, 45.4 ps, 27.3 ps | trial 13d, as above |
 
 Trial 13d's sign-off figures are from a trial build, not from a clean clone, and its hold cells were not yet sized
 by `flow/hold_trim.tcl`; trial 13g, the flow as committed, was judged at global route only.
@@ -87,11 +87,11 @@ The routed block of runs 9 and 10 met setup and hold on the ECO's extraction, so
 ## Closed and open
 
 Closed: the specification, the reference model, the RTL (frozen at 119445e), the self-checking testbench (ten runs,
-passing on the RTL and both netlists, so there is no `tb/pending`), coverage, mutants, the constraints for `func` and
+passing on the RTL and both netlists; `tb/pending` lists only what release 1.3 leaves open), coverage, mutants, the constraints for `func` and
 `shift`, the flow to GDS with a routed-database ECO stage, the hand-off views with min libraries, every sign-off
 group and every own check. `signoff/pending` is gone, since nothing is open.
 
-Open for release 1.3: the release run itself (`make signoff` from a clean clone, then `signoff run --release`);
+Open for release 1.3, each a row of `tb/pending`: the release run itself (`make signoff` from a clean clone, then `signoff run --release`);
 the routed effect of the smaller HB hold cells, which no trial has routed yet; trial 13d's routed setup of +10.4 ps,
 half of 1.2's margin, whose paths are not yet read; and the repeated-read fix with the SRAM clock gates
 (`runs/sram-activity.rst`), which would take the SRAMs' clock-pin power from about 21.5 to 4.2 mW (estimate) but
