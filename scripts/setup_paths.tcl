@@ -97,7 +97,13 @@ foreach path $paths {
   }
   lappend rows [list $end [get_property $path slack] $start $launch $data [sta::sta_to_db_pin $end_pin] $cells $hold_buffers]
 }
+# The search returns each path group in turn, so the worst is the least slack over all of them
 set worst [lindex $rows 0 1]
+foreach row $rows {
+  if {[lindex $row 1] < $worst} {
+    set worst [lindex $row 1]
+  }
+}
 
 foreach row $rows {
   lassign $row end slack start launch data end_iterm cells hold_buffers
