@@ -431,3 +431,34 @@ Cells count standard cells with taps, without the eight SRAMs.
      - not run
      - 26,945
      - 63,834
+   * - 12 (`record <012-release.rst>`__)
+     - 119445e
+     - global route, clean clone of dd74d7c (release run of 1.3; placement equal to release 1.2's)
+     - +40.3
+     - 0
+     - +11.3
+     - 0
+     - not run
+     - 26,945
+     - 63,834
+   * - 12
+     - 119445e
+     - detailed route (12 threads, 0 markers, 61 min), ECO with one slew swap, GDS, ``make signoff`` ending SIGNOFF
+       PASS, then ``signoff run --release`` SIGNOFF PASS
+     - +13.3
+     - 0
+     - +1.3 (func and shift, FF)
+     - 0
+     - clean (sign-off routing, DRC, LVS)
+     - 26,945
+     - 61,770
+   * - 12 (1.2 rebuild)
+     - 119445e
+     - global route of a rebuild of 6ffdd7e beside run 12, for the setup trace; run 10's stage figures repeated
+     - +41.6
+     - 0
+     - +9.6
+     - 0
+     - not run
+     - 26,945
+     - 68,742
