@@ -14,6 +14,7 @@ Rows 20 to 23 come from run 6b's sign-off and the trials of run 7 (``runs/007-se
 changes to the flow's structure that followed.
 Rows 24 to 28 come from run 8's sign-off and the trials of run 9 (``runs/009-third-round.rst``).
 Rows 29 to 34 come from the power and area of release 1.2 and the trials of run 11 (``runs/011-trials.rst``).
+Rows 35 to 37 come from run 12, the release run of 1.3 (``runs/012-release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -320,3 +321,30 @@ Rows 29 to 34 come from the power and area of release 1.2 and the trials of run 
      - The routed-database ECO swaps the driver of any net whose loads see more than 95% of the limit to its next
        faster threshold voltage, where hold allows.
      - Trial 13d: two swaps, sign-off's ``electrical`` group passed on the patched block.
+   * - 35
+     - Run 12 signed off at +13.3 ps of setup against release 1.2's +21.1 ps. Its two worst paths end global route
+       at +51.1 and +44.3 ps, above the setup repair's 40 ps aim, and lose 37.6 and 31.0 ps to extraction on
+       placement-buffer nets of 11 to 56 loads. On the select net ``net9701`` the wire delay to one load went from
+       20.8 ps (release 1.2) to 40.6 ps with the net's length within 3%, after its driver moved one row.
+     - low
+     - None in 1.3, since the target is met and run 12 was past its route when the cause was found. The next job
+       tries a larger setup aim at global route on nets above about 30 loads, or a fanout limit on the placement
+       repair, on a routed trial.
+     - Run 12's setup trace (``scripts/setup_paths.tcl``, ``scripts/setup_compare.py``, ``scripts/path_wires.tcl``)
+       and sign-off's setup at SS.
+   * - 36
+     - The scan link ``store.write_bank_q[3]`` to ``front.count_q[3]`` SI ended the global-route stage at 11.69 ps,
+       under the 12 ps that the hold repair works to, with no hold cell, and read +1.31 ps at FF after extraction.
+       No repair follows the stage's last global route, and the ECO's threshold-voltage step had no cell to swap on
+       a flop-to-flop link.
+     - low
+     - None in 1.3, since hold is met. A hold pass after the stage's last global route, or an ECO hold aim that
+       may add a cell above 0 ps, would restore the margin.
+     - Sign-off's hold at FF in func and shift; ``scripts/hold_classes.tcl`` on run 12's global-route and final
+       databases.
+   * - 37
+     - ``scripts/setup_paths.tcl`` printed the first path group's worst slack as the block's: 759.73 ps on run 12's
+       global-route database, whose worst is 40.30 ps. The rows it wrote were right.
+     - low
+     - It prints the least slack over all path groups.
+     - The same database read again: 40.30 ps, the stage's own figure.
