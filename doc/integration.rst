@@ -12,10 +12,9 @@ These notes say what the chip must give each copy and what it gets back.
 The ports and their behaviour are specified in the interface specification, and the block's design in the
 specification.
 
-Every figure below comes from the routed and extracted database of run 9 (RTL 119445e, flow of commit e96c44f),
-unless another run is named. Run 10, the release run of release 1.2, rebuilt the same final netlist and DEF from a
-clean checkout, with every sign-off figure equal.
-The timing figures measured on the views themselves are recorded in the run record *Views read-back on run 9*.
+Every figure below comes from the routed and extracted database of run 12, the release run of release 1.3 (RTL
+119445e, flow of commit dd74d7c), unless another run is named.
+The timing figures measured on the views themselves are recorded in the run record *Views read-back on run 12*.
 The sign-off status is in the last section.
 
 
@@ -25,8 +24,8 @@ Hand-off views
 ``make views`` builds the views from the final database into ``build/tsu/views`` with ``scripts/views.sh``, and reads
 each one back once with the tool that uses it.
 The folder holds a README that lists the files again.
-Read together by OpenSTA at SS, ``tsu.v``, ``tsu.spef`` and ``tsu_func.sdc`` give the same worst setup slack as run 9's
-sign-off (+21.12 ps).
+Read together by OpenSTA at SS, ``tsu.v``, ``tsu.spef`` and ``tsu_func.sdc`` give the same worst setup slack as run 12's
+sign-off (+13.31 ps).
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +64,7 @@ Each budget is the delay outside the block, counted from the mean clock arrival 
 (see Clocks).
 Every input goes first into a flop and every output comes from a flop.
 
-.. list-table:: Signal pins (x from the west edge, y from the south edge; read on run 8, and run 9's LEF has the same count on each edge and layer)
+.. list-table:: Signal pins (x from the west edge, y from the south edge, read on run 12's LEF)
    :header-rows: 1
    :widths: 9 30 7 9 19 13 13
 
@@ -158,10 +157,12 @@ Every stripe of both rails must be connected.
 
 The static IR drop limit of the specification is 2% per rail (14 mV of the 0.7 V supply), and it covers the block and
 the chip together, because their drops add.
-Run 9's sign-off measured the block's own share with ideal supplies at all 19 M9 stripes of each rail, on the workload
-activity of the testbench, with each SRAM counted at 2.0 mW.
+Run 12's sign-off measured the block's own share with ideal supplies at all 19 M9 stripes of each rail, on the
+workload activity of the testbench.
+Each SRAM was counted at 4.83 mW, which is the 2.83 mW that fakeram's typical-only view gives on the workload with
+the specification's 2.0 mW added.
 
-.. list-table:: Static IR drop (run 9 sign-off, ir section)
+.. list-table:: Static IR drop (run 12 sign-off, ir section)
    :header-rows: 1
    :widths: 12 20 22 46
 
@@ -170,19 +171,19 @@ activity of the testbench, with each SRAM counted at 2.0 mW.
      - Share of the 14 mV limit
      - Left to the chip's grid at the block's M9 pins
    * - VDD
-     - 5.07 mV (0.72%)
+     - 5.02 mV (0.72%)
      - 36%
-     - 8.93 mV (1.28%)
+     - 8.98 mV (1.28%)
    * - VSS
-     - 4.35 mV (0.62%)
+     - 4.33 mV (0.62%)
      - 31%
-     - 9.65 mV (1.38%)
+     - 9.67 mV (1.38%)
 
-The chip's grid must therefore hold every ``VDD`` stripe within 8.93 mV below the supply and every ``VSS`` stripe within
-9.65 mV above ground, while the block draws its 68.2 mW (about 97 mA at 0.7 V, run 9's sign-off power on the workload
+The chip's grid must therefore hold every ``VDD`` stripe within 8.98 mV below the supply and every ``VSS`` stripe within
+9.67 mV above ground, while the block draws 63.2 mW (about 90 mA at 0.7 V, run 12's sign-off power on the workload
 at TT).
-The power and the drop rest on the SRAMs' stated 2.0 mW and on fakeram's typical-only view, so both are estimates.
-The worst point of both rails is the clock balance cell ``clock_balance_5111871``, at (72.93, 92.61) um on ``VDD``
+The power and the drop rest on fakeram's typical-only view and the stated 2.0 mW per SRAM, so both are estimates.
+The worst point of both rails is the clock balance cell ``clock_balance_8211825``, at (72.93, 92.61) um on ``VDD``
 and (72.93, 92.88) um on ``VSS``.
 
 
@@ -200,9 +201,9 @@ The minimum and maximum are the models' ``min_clock_tree_path`` and ``max_clock_
 The budget reference is the mean arrival over the flops (SRAMs and clock gates left out), which is the latency that
 the port budgets assume.
 The eight SRAM clock pins, whose load comes from fakeram's typical-only view, arrive within the flops' range
-(363.0 to 380.6 ps at SS and 219.6 to 237.1 ps at FF), so the maximum ends at a flop.
+(360.6 to 388.3 ps at SS and 218.5 to 235.8 ps at FF), so the maximum ends at a flop.
 
-.. list-table:: Clock insertion delay from the pin (run 9, ps)
+.. list-table:: Clock insertion delay from the pin (run 12, ps)
    :header-rows: 1
    :widths: 16 12 18 18 20 16
 
@@ -214,42 +215,43 @@ The eight SRAM clock pins, whose load comes from fakeram's typical-only view, ar
      - Pin load (fF)
    * - core_clk
      - SS
-     - 336.7
-     - 363.3
-     - 404.2
-     - 12.06
+     - 330.7
+     - 364.3
+     - 395.9
+     - 11.95
    * - core_clk
      - FF
-     - 205.4
-     - 221.2
-     - 246.0
-     - 12.52
+     - 202.1
+     - 220.6
+     - 240.5
+     - 12.41
    * - ring_clk
      - SS
-     - 121.2
-     - 129.0
-     - 136.5
-     - 10.33
+     - 125.1
+     - 131.7
+     - 138.6
+     - 9.53
    * - ring_clk
      - FF
-     - 76.2
-     - 80.4
+     - 77.2
+     - 81.0
      - 84.7
-     - 10.79
+     - 9.99
 
 Here is how a budget reads at SS.
-The block's flops see ``core_clk`` about 363 ps after it reaches the pin.
-A fetcher flop clocked at the moment ``core_clk`` reaches the block's pin therefore launches 363 ps ahead of the
-budget's reference, and its clock-to-output delay and wire to ``fac_data`` may take up to 450 + 363 = 813 ps.
+The block's flops see ``core_clk`` about 364 ps after it reaches the pin.
+A fetcher flop clocked at the moment ``core_clk`` reaches the block's pin therefore launches 364 ps ahead of the
+budget's reference, and its clock-to-output delay and wire to ``fac_data`` may take up to 450 + 364 = 814 ps.
 A chip that times the block with the Liberty models and propagated clocks gets this from the models' clock tree paths
 and needs no such figure.
 
-The core_clk skew inside the block is 55.2 ps at SS and 33.5 ps at FF over the 10,023 flop and SRAM clock pins
+The core_clk skew inside the block is 53.5 ps at SS and 32.5 ps at FF over the 10,023 flop and SRAM clock pins
 (``make skew``, whose flop mean of 396.9 ps at SS includes the SDC's BUFx4 driver at the pin), against the
 specification's 80 ps.
-The sign-off's clocks check reads 52.8 ps.
-The latest flops are bank registers of window entry 2 (430.1 ps at SS with the driver), and the earliest are stage-2
-pass-through flops (374.9 ps), which the balance places ahead as port registers.
+The sign-off's clocks check reads 52.6 ps.
+The latest flops are the gather's retire operand registers (``gather.retire_operand``, 421.8 ps at SS with the
+driver), and the earliest are stage-2 pass-through flops (368.3 ps), which the balance places ahead as port
+registers.
 
 
 Resets
@@ -287,8 +289,8 @@ node while requests are in flight on the chain.
 In the functional SDC every path from a reset pin is bounded to 1 ns, with no hold check.
 The functional models carry each pin as a setup arc (``setup_rising``) against its own clock pin and have no hold
 arc.
-The arc's negative value lets the release arrive after the clock edge at the pin: up to 360.8 ps at SS and 215.4 ps at
-FF for ``core_rst_n``, and 112.4 ps and 70.8 ps for ``ring_rst_n``.
+The arc's negative value lets the release arrive after the clock edge at the pin, in run 12's models by up to
+353.5 ps at SS and 216.3 ps at FF for ``core_rst_n``, and 119.1 ps and 74.5 ps for ``ring_rst_n``.
 A release that misses the window costs one more clock edge, as the specification allows.
 Both pins must stay high through every scan shift (see Scan).
 
@@ -303,11 +305,18 @@ reset, and the outputs follow their inputs once the clock has run for two cycles
 ``bus_out_data`` is meaningful only with ``bus_out_valid``, because the data flops are clock-gated by the valid of
 their stage.
 
-Stage 1 sits at the input edge and stage 2 at the output edge, so the 517 wires across the block get a whole cycle.
-In run 9 the worst stage-to-stage path had 632.5 ps of setup slack at SS and 19.6 ps of hold slack at FF, nominal
-(586.3 ps and 15.8 ps with 5% OCV).
+The floorplan puts stage 1 at the input edge and stage 2 at the output edge, so that the 517 wires across the block
+get a whole cycle.
+In run 12's final database the four credit flops of each stage sit within 60 um of their edge, and 491 of the 513
+stage-1 flops of the bus within 60 um of the west edge.
+The bus's stage-2 flops are spread along the band, with 230 of the 513 within 60 um of the east edge, 97 in the
+middle and 186 within 60 um of the west edge.
+For a stage-2 flop near the west edge, the wire across the block lies between the flop and its ``bus_out`` pin and
+is timed in the clock-to-output arc.
+In run 12 the worst stage-to-stage path had 638.4 ps of setup slack at SS and 19.3 ps of hold slack at FF, nominal
+(592.9 ps and 15.1 ps with 5% OCV).
 The chip sees the stages only through the input arcs of ``bus_in_*`` and ``crd_in`` and the clock-to-output arcs of
-``bus_out_*`` and ``crd_out``.
+``bus_out_*`` and ``crd_out``, and each of them met its budget in run 12's sign-off.
 
 
 Configuration ring
@@ -333,7 +342,7 @@ Scan
 The block has nine scan chains.
 Every flop is on a chain except the two asynchronous stages of each reset synchronizer.
 
-.. list-table:: Chains of run 9 (``tsu_scan_chains.txt``)
+.. list-table:: Chains of run 12 (``tsu_scan_chains.txt``)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -360,7 +369,7 @@ before the first shift edge until after the last.
 ``scan_mode`` bypasses the reset synchronizers, so that in capture the reset pins act directly as the domains'
 synchronous resets.
 In the functional mode the chip ties ``scan_en`` and ``scan_mode`` low.
-Run 9's scan shift simulation passed on all nine chains.
+Run 12's scan shift simulation passed on all nine chains.
 Only the shift mode has constraints, so capture timing and the switch of ``scan_en`` between shift and capture are
 not signed off.
 
@@ -384,16 +393,17 @@ The reset pins have a setup arc in the functional models and none in shift, wher
 
 The setup and hold arcs expect the chip's timer to add the models' clock tree path to the clock's arrival at the pin,
 which OpenSTA does for a propagated clock only, so the chip must time the block with its clocks propagated.
-With an ideal clock the read-back of run 3 was off by exactly the clock tree paths (246.7 ps on the worst input setup
+With an ideal clock the read-back of run 3 was off by the clock tree paths (246.7 ps on the worst input setup
 at SS).
-Read back with propagated clocks, the models matched the flat database to 0.01 ps on every worst input setup, input
-hold and clock-to-output maximum, at SS and FF and in both modes.
+Read back with propagated clocks, run 12's models matched the flat database to 0.01 ps on the worst slack at every
+port, at SS and FF and in both modes.
 
 Each model has a min library beside it, named with ``_min`` at the end (``tsu_func_ss_min.lib`` for
 ``tsu_func_ss.lib``), and the chip must read it for its min analysis, with ``read_liberty -min`` in OpenSTA or as
 the early library of the corner in other timers.
 ``write_timing_model`` builds every clock-to-output table from the latest path to the output, so with the model alone
-a hold check at a chip register fed by the block is optimistic (by up to 27.8 ps at SS in run 9, on ``scan_out[7]``).
+a hold check at a chip register fed by the block is optimistic (by up to 27.9 ps at SS in run 12, on
+``vout_valid``).
 The min library is the same model with each clock-to-output table moved earlier by the gap between the latest and
 the earliest nominal arrival at that output from the same clock edge, both taken from the paths at the output that
 ``write_timing_model`` reads.
@@ -411,10 +421,10 @@ The reset pins are left out of the per-port setup comparison, because their 1 ns
 models can't carry.
 
 The arcs are nominal, and the chip's own derates do not reproduce the block's internal OCV.
-With 5% OCV and an ideal edge, the flat block had -2.50 ps of hold slack at FF on ``fac_data[34]`` (22.06 ps
-nominal).
-The sign-off, with the SDC's BUFx4 drivers, met hold at every input, so at FF the chip's driver and wire must add at
-least 2.5 ps to ``fac_data`` with its own OCV, which the BUFx4 driver of the SDC does.
+With 5% OCV and an ideal edge, the flat block of run 12 had +3.64 ps of hold slack at FF on ``row_valid`` (28.66 ps
+nominal), the least of any input.
+Every input therefore meets hold at FF without help from the chip's driver and wire, but with only 3.6 ps to spare.
+In run 9 the same figure was -2.50 ps on ``fac_data[34]``, which the SDC's BUFx4 driver covered.
 No boundary path passes through an SRAM, so no arc rests on fakeram's view apart from the clock tree maximum.
 
 The constraint files are OpenSTA's resolved form of ``constraints/func.sdc`` and ``constraints/shift.sdc``, with both
@@ -444,18 +454,52 @@ What the views leave out
 Sign-off
 ========
 
-Release 1.2 is signed off. Run 10, ``make signoff`` from a clean checkout, ended SIGNOFF PASS with every own check
-of the project passing, and its ``signoff run signoff/tsu.toml --release`` ended ``SIGNOFF PASS tsu: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults``, with setup +21.1 ps at SS, hold +4.1 ps at FF, clock slew
-45.1 ps at TT against 60 ps and the port-register spread 24.3 ps against 50 ps (``runs/010-release.rst``). Nothing
-stands in a pending list.
+Release 1.3 is signed off by run 12. ``make signoff`` of a clean clone of commit dd74d7c ended with the line below,
+and the project's checks (four-state on RTL and netlist, window gates, operand arrival, skew, SLVT share, layout,
+bad inputs and scan shift) all passed.
 
-The block keeps only 4.1 ps of hold at FF inside itself (a pass-through scan link), and 8 ps of hold uncertainty on
-top. Where a chip times its blocks flat, hold inside a block has read a few picoseconds worse than the block alone,
-because the chip's clock reaches the pin with its own slew and wire. The chip should therefore run a flat hold
-check at FF across each copy, with ``tsu.v`` and ``tsu.spef``, and not rely on the models alone for paths inside
-the block.
+.. code-block:: text
 
-Run 9 has 6,351 hold buffers, all inserted at global route after the second clock balance, a third of them at input
-ports. In run 3 the stage-2 pass-through flops spread toward the centre instead of the south-east column, and their
-placement was not checked again on run 9.
+   SIGNOFF PASS tsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/tsu.toml --release`` on the same build ended as follows.
+
+.. code-block:: text
+
+   SIGNOFF PASS tsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Sign-off figures of run 12
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 12
+     - Limit
+   * - Setup at SS (30 ps uncertainty, 5% OCV)
+     - +13.3 ps
+     - at least 0
+   * - Hold at FF (8 ps uncertainty, 5% OCV), both modes
+     - +1.3 ps
+     - at least 0
+   * - Clock slew at TT
+     - 45.2 ps
+     - at most 60 ps
+   * - Port-register spread of core_clk at SS
+     - 27.8 ps
+     - at most 50 ps
+
+The run is recorded in ``runs/012-release.rst``. Release 1.2 (run 10, commit 6ffdd7e) stays buildable from its
+commit.
+
+The block keeps only 1.3 ps of hold at FF inside itself, on the scan link from ``store.write_bank_q[3]`` to the SI
+pin of ``front.count_q[3]``, and 8 ps of hold uncertainty on top. The capture flop of that link is clocked 29.7 ps
+after the launch flop at FF. Where a chip times its blocks flat, hold inside a block has read a few picoseconds worse
+than the block alone, because the chip's clock reaches the pin with its own slew and wire. The chip should therefore
+run a flat hold check at FF across each copy, with ``tsu.v`` and ``tsu.spef``, and not rely on the models alone for
+paths inside the block.
+
+The worst setup path of run 12 runs from ``gather.entry[2].row.complete`` to the enable of the clock gate of
+``gather.entry[3].row.static_gate``, with +13.3 ps at SS. It lies inside the block and reaches no port.
+
+Run 12 has 2,891 HB1xp67 to HB4xp67 hold cells (220.3 um2), all inserted at global route after the second clock
+balance, and 914 of them at input ports. Run 9 had 6,351 BUFx2 hold buffers, a third of them at input ports.
