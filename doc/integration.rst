@@ -198,8 +198,9 @@ Each clock has one tree inside the block.
 The insertion delays below are measured from each clock pin with an ideal edge at the pin, with the extracted
 parasitics and no OCV derate.
 The minimum and maximum are the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` for a rising edge.
-The budget reference is the mean arrival over the flops (SRAMs and clock gates left out), which is the latency that
-the port budgets assume.
+The budget reference is the arrival that the port budgets count from, which the sign-off's SDC procedures take as
+the clock's mean arrival at the registers. It lies below the plain mean over the flops that the read-back prints
+beside it (364.3 against 371.0 ps for core_clk at SS).
 The eight SRAM clock pins, whose load comes from fakeram's typical-only view, arrive within the flops' range
 (360.6 to 388.3 ps at SS and 218.5 to 235.8 ps at FF), so the maximum ends at a flop.
 
