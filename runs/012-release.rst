@@ -94,8 +94,18 @@ Sign-off
 
    SIGNOFF PASS tsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``record`` is not judged in a run that writes the record; it wrote 15 figures to ``runs/signoff.csv``, five of them
-changed against release 1.2 (cell area, hold, power, setup, wire length). The release sign-off on the same build,
+``record`` is not judged in a run that writes the record. It wrote 15 figures to ``runs/signoff.csv``. Ten are
+unchanged from release 1.2 (``bench_cycles`` 8315, ``bench_rows_per_cycle`` 0.985, ``core_area_um2`` 26945.2,
+``die_area_um2`` 27820.7, ``excepted_endpoints`` 130, ``exceptions`` 11, ``max_delays_ns`` 1, ``period_ns`` 1,
+``synth_cells`` 57398, ``timed_endpoints`` 43196), and five moved:
+
+.. code-block:: text
+
+   cell_area_um2    9717.09  -> 9193.65
+   hold_slack_ns    0.004061 -> 0.001313
+   power_mw         68.1949  -> 63.2246
+   setup_slack_ns   0.021118 -> 0.013308
+   wire_length_um   516336   -> 509407 The release sign-off on the same build,
 into its own output folder:
 
 .. code-block:: text
