@@ -105,8 +105,9 @@ unchanged from release 1.2 (``bench_cycles`` 8315, ``bench_rows_per_cycle`` 0.98
    hold_slack_ns    0.004061 -> 0.001313
    power_mw         68.1949  -> 63.2246
    setup_slack_ns   0.021118 -> 0.013308
-   wire_length_um   516336   -> 509407 The release sign-off on the same build,
-into its own output folder:
+   wire_length_um   516336   -> 509407
+
+The release sign-off on the same build, into its own output folder:
 
 .. code-block:: text
 
@@ -339,6 +340,48 @@ session's builds:
 At global route the repair works every path up to its 40 ps aim, so both runs' worst lie just above it; run 12's
 200 worst lie closer to the aim (200th 72.8 against 77.2 ps). Why the middle of the list moved was not traced.
 
+The rebuild of 1.2 was then routed (12 threads, the markers of run 10 after every pass: 24,545, 3,946, 3,016, 93,
+5, 5, 0), passed the ECO unchanged and read +21.118 ps of setup and +4.061 ps of hold in ``signoff run --only
+parasitics,slack``, run 10's figures. Its 200 worst endpoints on sign-off's SS extraction against run 12's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, sign-off extraction
+     - worst
+     - 10th
+     - 50th
+     - 200th
+     - mean of 200 (ps)
+   * - rebuild of release 1.2
+     - 21.1
+     - 45.6
+     - 65.2
+     - 85.3
+     - 71.0
+   * - run 12
+     - 13.3
+     - 41.8
+     - 67.5
+     - 87.1
+     - 72.9
+
+129 endpoints in both lists, median change -3.6 ps over the 163 of run 12's 200 worst that the rebuild lists. The
+rebuild's figures equal those read on run 10 itself. The worst endpoints of run 12 against the rebuild:
+
+.. code-block:: text
+
+   endpoint                                   slack  change  launch  data   capture (changes in ps)
+   gather.entry[3].row.static_gate.icg/ENA    13.3   not among the rebuild's paths (+118.8 there)
+   gather.retire_value[51]$_DFF_P_/D          13.6   -7.6    +1.7   +14.9  +7.0
+   gather.retire_value[54]$_DFF_P_/D          22.1   -3.5    +1.7   +14.7  +8.8
+   gather.entry[3].row.flag_gate.icg/ENA      27.7   not among the rebuild's paths
+   store.sram.buf1_bank3/addr_in[1]           29.2   not among the rebuild's paths
+   gather.retire_value[59]$_DFF_P_/D          30.8   -16.5   +1.7   +17.4  +1.0
+   gather.retire_value[63]$_DFF_P_/D          34.4   -19.1   +0.5   +8.6   +0.8
+
+Every ``retire_value`` endpoint from ``head_q[2]`` takes 9 to 18 ps more data delay, the same select nets.
+
 **The worst path.** ``gather.head_q[2]`` to ``gather.retire_value[51]`` is the worst path of release 1.2 and of 13d
 and the second worst of run 12 (+13.55 ps). Its select runs from ``head_q[2]`` through a chain of six placement
 buffers (``place9709``, ``place9706``, ``place9705``, ``place9704`` BUFx3, ``place9703``, ``place9702``, each a
@@ -359,8 +402,9 @@ detour. The arrival at ``place9702``'s output is the same in run 10 and 13d (1,1
 session before run 12). The loss is on ``net9701``, the last select net: in run 10 its wire delay to
 ``_64466_/A1`` was 20.8 ps with 113.7 ps of slew there; in 13d 36.8 ps with 144.2 ps; in run 12 40.6 ps with
 152.3 ps, and the OA22 after it is 4 to 5 ps slower on the worse slew. The net's routed length hardly changed (103.4
-um in run 10, 106.1 um in 13d, 105.1 um in run 12) and it used the same layers, but its driver moved from
-(153.58, 81.54) in run 10 to (153.58, 82.35), one row, and several of its loads moved by less than a micron. The
+um in run 10 and its rebuild, 106.1 um in 13d, 105.1 um in run 12), but its driver moved from (153.58, 81.54) in
+run 10 to (153.58, 82.35), one row, the OA22 ``_64466_`` from (139.48, 81.27) to (139.91, 81.54), and several other
+loads by less than a micron. Run 12 routes it on M1 to M5 where the rebuild of 1.2 uses M1 to M4. The
 cells on the path are the same and were not resized, so these moves come from the legalizations after the 1.3 tree
 (611 leaves placed where run 10 had 1,189 and 865 dummy loads) and after its far smaller hold repair. With the
 net's length within 3% and the wire delay to one load doubled, the change is in the shape of the net's tree, in

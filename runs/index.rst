@@ -462,3 +462,14 @@ Cells count standard cells with taps, without the eight SRAMs.
      - not run
      - 26,945
      - 68,742
+   * - 12 (1.2 rebuild)
+     - 119445e
+     - detailed route of the same rebuild (12 threads, run 10's markers after every pass), ECO with nothing to
+       patch, final stage, ``signoff run --only parasitics,slack``; run 10's setup and hold repeated
+     - +21.1
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0 router markers; DRC and LVS not run
+     - 26,945
+     - 66,678

@@ -130,8 +130,8 @@ and read back inside `make signoff`, every model equal to flat timing and no min
 (`runs/views-readback-run12.rst`, `doc/integration.rst`).
 
 Release 1.2 is commit 6ffdd7e, signed off by run 10 (`runs/010-release.rst`), and stays buildable from that commit:
-a rebuild of 6ffdd7e made beside run 12 repeated run 10's global-route figures (6,351 hold buffers, setup
-+41.63 ps, hold +9.64 ps).
+a rebuild of 6ffdd7e made beside run 12 repeated run 10's global-route figures (6,351 hold buffers), its detailed
+route's markers after every pass, and its setup and hold on sign-off's extraction (+21.1 and +4.1 ps).
 The runs and their records are in `runs/index.rst`; the design review is `doc/design_review.rst`.
 
 ## Tests
