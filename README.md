@@ -20,7 +20,7 @@ frozen, antenna, rebuilt, levels, faults`. Against release 1.2 the flow has a ne
 ordered by clock leaf, HB delay cells for hold repair sized by `flow/hold_trim.tcl`, and a slew step in the
 routed-database ECO (`runs/011-trials.rst`).
 
-| 1.3 target | aim | 1.2 (run 10) | 1.3 (run 12) |
+| 1.3 target | aim | 1.2 (run 10, 6ffdd7e) | 1.3 (run 12, dd74d7c) |
 |---|---|---|---|
 | clock network power, sign-off `clock_power_mw` | at most 7.5 mW | 10.58 mW | 6.55 mW |
 | hold-fix cells at global route (`scripts/hold_buffers.tcl`) | at most 3,200 cells and 235 um2 | 6,351 cells, 463.0 um2 | 2,891 cells, 220.3 um2 |
@@ -96,26 +96,28 @@ with a routed-database ECO stage, the hand-off views with min libraries, every s
 every 1.3 target. `signoff/pending` is gone, since nothing of the sign-off is open.
 
 Open, as the one row of `tb/pending`: the repeated-read fix with the SRAM clock gates (`runs/sram-activity.rst`),
-which would take the SRAMs' clock-pin power from about 21.5 to 4.2 mW (estimate) but ended global route 6.5 ps under
-the setup repair's aim (trial 13s) and are held out of 1.3. `signoff run --release` accepted that row in run 12.
+which would take the SRAMs' clock-pin power from about 21.5 to 4.2 mW (estimate) but ended global route at +33.8 ps
+of setup, 6.5 ps under the repair's 40 ps aim (trial 13s, 07deeef with f9c88bf), and are held out of 1.3. `signoff run --release` accepted that row in run 12.
 
 Known weaknesses of 1.3, without a check of their own:
 
-- Setup. Run 12 signed off at +13.3 ps against 1.2's +21.1 ps. The two worst paths run through placement-buffer
+- Setup. Run 12 (dd74d7c) signed off at +13.3 ps against run 10's +21.1 ps (1.2, 6ffdd7e). The two worst paths run through placement-buffer
   trees of 33 to 56 loads, on which the global route reads 30 to 38 ps less delay than extraction, while the setup
   repair at global route works to 40 ps; the legalization after the 1.3 tree moved one select net's driver a row
   and lengthened its wire to the worst load (traced in `runs/012-release.rst`). A larger aim on such nets or a
   fanout limit on the placement repair is the next fix, not yet tried on a routed trial.
-- Hold. Run 12 keeps +1.3 ps at FF on a scan link that ended the global-route stage at 11.7 ps, under the 12 ps
+- Hold. Run 12 (dd74d7c) keeps +1.3 ps at FF on a scan link that ended the global-route stage at 11.7 ps, under the 12 ps
   aim, with no hold cell, because no repair follows the stage's last global route (as for two input ports in
   1.2, `runs/010-release.rst`); the ECO's threshold-voltage step found no cell to swap on it, and its buffer step
   acts only below 0 ps.
 - Slew margin in the placement repair. The placement repair leaves placement-buffer nets near the 320 ps limit
-  (trial 13d: `place9978`'s net at 99% of it before routing, 9 pins over it after extraction); the routed-database
-  ECO's driver swap is the last step against it (one swap in run 12, 307.8 to 292.6 ps).
-- Insertion delay. The core_clk tree has about 390 ps of insertion at SS (sign-off mean arrival 390.1 ps, flops
-  368.3 to 421.8 ps with the pin's driver in `make skew`), which the 1.3 job left as it was.
-- SRAM power. The repeated reads and the ungated SRAM clock pins above (about 21.5 mW of the 63.2 mW, estimate).
+  (trial 13d, flow of 8bad3e9: `place9978`'s net at 99% of it before routing, 9 pins over it after extraction); the
+  routed-database ECO's driver swap is the last step against it (one swap in run 12, dd74d7c, 307.8 to 292.6 ps).
+- Insertion delay. The core_clk tree has about 390 ps of insertion at SS (run 12, dd74d7c: sign-off mean arrival
+  390.1 ps, flops 368.3 to 421.8 ps with the pin's driver in `make skew`), which the 1.3 job left as it was.
+- SRAM power. The repeated reads and the ungated SRAM clock pins above: the clock pins are charged 21.5 mW on every
+  edge in sign-off's power analysis (run 10, 6ffdd7e, `runs/sram-activity.rst`), against run 12's 63.2 mW in all
+  (estimate, fakeram's typical-only view).
 - Also from 1.2: the second balance moves SRAM leaves on an estimate that reads their clock nets later than
   extraction does; one ECO round did not close run 8's block once buffers were needed (-2.5 ps left); an ECO patch
   that only frees nets keeps every other wire and does not route this block clean (the DRT-1231 control route,
