@@ -357,6 +357,7 @@ Every ready and ``vout_valid`` is a flop output, with no path from an input to i
   Only a core reset ends an offered word without a transfer.
 * ``vin_ready`` is high only in the load phase. The block takes exactly ceil(N/2) vin words per job.
 * ``fac_ready`` and ``row_ready`` are high only in a sweep while rows of that sweep remain to be accepted.
+  Each falls once its own stream has delivered the sweep's N beats.
   The block takes exactly N factor beats and N row beats per sweep.
   Both are low at the drain between sweeps, while idle and in reset.
 * The two streams are paired by order. Row i of a sweep is the i-th factor beat and the i-th row beat of that sweep.
@@ -523,7 +524,10 @@ Reset values are those after a ring reset.
 
 Phase, sweep, done, column_range and start_discarded come from the core's snapshot.
 A snapshot is captured every six ``ring_clk`` cycles (120 ns), and a change in the core is seen by a STATUS read
-sampled at the tenth rising ``ring_clk`` edge after the change or later.
+sampled at the tenth rising ``ring_clk`` edge after the change or later, unless a core reset comes first, after which
+STATUS may skip the change and shows the reset state as given under Core reset.
+column_range is set when the row enters the gather window (edge a+2 of the specification's Pipeline table, later under
+a hold or a full window).
 The core clears done, column_range and start_discarded when it starts a job, and a core reset clears all three.
 write_ignored is kept in the ring node and cleared only by a write of 1 to bit 9 or by a ring reset.
 The answer to a STATUS write already shows write_ignored after the clear.
@@ -538,8 +542,8 @@ The start request rises one ``ring_clk`` cycle later, and ``job_start`` reaches 
 that sampled the write.
 From the next flit on, STATUS reads busy = 1, done = 0 and start_discarded = 0, and CTRL and ROWS writes are ignored.
 ``start_pending`` clears at the first edge at which the snapshot carries the start's tag and the request is down again.
-In steady operation that is the sixth to eleventh rising ``ring_clk`` edge after the write, so a STATUS read sampled at
-the twelfth edge or later shows the new job, or start_discarded if the core did not start it.
+In steady operation that is the sixth to twelfth rising ``ring_clk`` edge after the write, so a STATUS read sampled at
+the thirteenth edge or later shows the new job, or start_discarded if the core did not start it.
 
 
 Requests that meet
@@ -667,7 +671,7 @@ Numbers for the testbench
    * - minimum ring_rst_n low time
      - 4 ring_clk cycles
    * - last possible stream transfer after core_rst_n falls
-     - at the clearing edge (third rising edge, fourth if the fall is in the first stage's setup window)
+     - at the edge before the clearing edge (second rising edge, third if the fall is in the first stage's setup window)
    * - first flit handled after ring_rst_n rises
      - fifth rising ring_clk edge (sixth if the rise is in the first stage's recovery window)
    * - STATUS after a ring reset, before the first snapshot
@@ -683,7 +687,7 @@ Numbers for the testbench
    * - a change in the core seen by a STATUS read
      - sampled at the 10th rising ring_clk edge after the change, or later
    * - STATUS showing a new job after its CTRL start write
-     - for reads sampled from the 12th rising ring_clk edge after the write
+     - for reads sampled from the 13th rising ring_clk edge after the write
    * - ID
      - 0x54535501
    * - vin words, factor beats, row beats, vout words per job

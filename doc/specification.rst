@@ -61,7 +61,8 @@ The bank map below puts the words of each such row on different banks, so inside
 cycle.
 
 The figure that counts is printed by the testbench's workload run as ``FIGURE rows_per_cycle``.
-It is rows times sweeps divided by the cycles from the first factor beat accepted to the last unload beat accepted.
+It is rows times sweeps divided by the cycles from the first factor beat accepted to the last unload beat accepted,
+counting both edges.
 The target is at least 0.75.
 We expect about 0.99, from the drain estimate below.
 
@@ -491,8 +492,8 @@ With the core out of reset, its request is up when the ring node leaves reset.
 The ring acknowledges it without capturing at the third edge of its running logic, drops the acknowledge at the
 sixth once the request has fallen, and captures the next snapshot at the ninth.
 That is the 13th rising ``ring_clk`` edge after ``ring_rst_n`` rises.
-After a core reset alone, a snapshot loaded after the reset is captured by the sixth rising ``ring_clk`` edge after
-``core_rst_n`` rises, at the acknowledge bounded under the start crossing.
+After a core reset alone, a snapshot loaded after the reset is captured by the tenth rising ``ring_clk`` edge after
+``core_rst_n`` rises.
 
 Reset synchronizers
 -------------------
